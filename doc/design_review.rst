@@ -1,0 +1,127 @@
+Trona-BRU design review
+=======================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan and
+worked concrete cases through it (findings R1 to R10). A second set of cases, found by reading the plan
+and the requirements, followed (findings S1 to S4). The table keeps each failing case, its severity,
+the fix or the reason for none, and the test or run that covers it. A cover marked open has not run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Mask a = 300 makes the decomposer read accumulator address 0 and (0 - 44) mod 256 = 212 of the
+       same single-port macros in one cycle, for 2,040 of the 2,048 masks.
+     - serious
+     - Two copies of the accumulator in the banks, written by the add-back pass and read at r and at
+       (r - a) mod 256 by the fold pass from four fixed banks that nothing else uses then. Splitting
+       add-back and fold into two passes also lets the inverse result be read once.
+     - cycle model with ``--sweep`` (fold pass for all 2,048 masks, same length, no conflict); cycle
+       model steps with masks 0, 1, 255, 256, 300, 1024 and 2047 (3,688 cycles each); bench run
+       ``masks``
+   * - R2
+     - Eight key products a cycle read all four key macros, so an arriving beat finds no free port
+       for 768 cycles a step.
+     - serious
+     - One row at a time runs its multiply-accumulate and reads two beats a cycle. The ring skews the
+       macro by slot >> 9 so that a digit pair's beats never share a macro, and an arriving beat that
+       meets a read waits in a four-entry staging queue.
+     - cycle model (staging peak 2 beats); bench runs ``workload`` and ``key_stalls``
+   * - R3
+     - Eight products a cycle need 18 bank accesses a cycle on 16 banks.
+     - serious
+     - Products are taken in digit pairs, so a partial sum is read and written once for two products
+       (1.25 accesses a product). One row at a time multiplies, and each tile touches only its own
+       two banks then.
+     - cycle model port check in every cycle of every step
+   * - R4
+     - A unit reset at beat 1,000 of a key pass loses or repeats beats and counts the next beat as
+       beat 0.
+     - serious
+     - ``key_ready`` falls while room for four beats remains, a start marker in bit 63 of the first
+       beat (bit 127 tells a table load apart), and a unit out of reset drops beats until the next
+       marker.
+     - bench runs ``core_reset_rejoin`` and ``key_stalls``
+   * - R5
+     - A ciphertext with every mask 0 but the last returns the initial accumulator, because the last
+       step's result is never added.
+     - serious
+     - Step 0's add-back pass adds nothing, and a closing add-back and copy-back follow the last step.
+     - bench run ``last_mask_only``; cycle model result against the reference model
+   * - R6
+     - A registered ``key_ready`` is still high after ``rst_n`` falls, gated registers miss the reset,
+       and a register read in flight across ``reg_rst_n`` lets a later write complete on its
+       acknowledge.
+     - moderate
+     - Ready, valid and acknowledge outputs are gated by the synchronized reset, the reset opens every
+       clock gate, the core drops an access whose request falls first, and after its reset the
+       register port waits for the core's acknowledge to be low.
+     - bench run ``resets``; register-port unit bench; four-state reset simulation (open)
+   * - R7
+     - The locked cell counts are twice the estimates, so a top of 48,000 cells would pass the size
+       check.
+     - moderate
+     - Not changed: the locked count is a ceiling, and synthesis settings alone move a count by half.
+       The estimates are held by the first synthesis's report.
+     - first synthesis cell counts in the run record (open)
+   * - R8
+     - About 5,700 signals cross the SRAM column next to the spine, where only M6 runs east-west over a
+       fakeram.
+     - serious
+     - Row-split mapping: row h of tiles works only on half h of every spectrum, each tile reads only
+       its own two banks and writes only its row's eight. The SRAM field exchanges eight read lanes
+       and eight write lanes with the spine, and each bank joins one read lane.
+     - top global route without overflow (open)
+   * - R9
+     - A tile placed MX cannot have its M4 and M6 link pins on the platform tracks (12 + 48k nm and
+       16 + 64k nm) at any position.
+     - serious
+     - Both levels give M4 and M6 a track offset of 12 nm, and the north row sits at Y0 + H = 24 mod
+       192 nm. The alignment script checks each link pin on a top-level track and opposite its partner.
+     - alignment script, seen to fail once on a tile moved by one track (open)
+   * - R10
+     - A 2.2% top share of the IR drop does not close over the SRAM field at about 3.4 W/mm^2.
+     - moderate
+     - The split is 2.5% for the top and 0.5% for the tile, bumps feed as points on the M9 straps under
+       each pad, and the M8 and M9 straps are widest over the SRAM columns.
+     - ``signoff`` ir at both levels (open)
+   * - S1
+     - An unscaled inverse in 30-bit fields needs an LSB near 2^16 torus units from its first stage,
+       and after 630 steps the phase error (about 0.056 RMS) makes gates decide wrongly.
+     - serious
+     - Partly fixed. The inverse input is taken at S_I = 11 and the inverse halves only in stages 4
+       to 1, which cuts the phase error from 2.6e-1 (no halving, the largest S_I without overflow) to
+       3.6e-2 RMS. Still open: with the forward halving at every stage that the requirements fix, the
+       NAND error probability is 0.21, and about 0.08 even with an error-free inverse. Not changed
+       further, because the forward halving and the 30-bit fields are requirements.
+     - ``model/noise_study.py`` (16 gate bootstrappings of 630 steps against exact arithmetic)
+   * - S2
+     - A unit left without a ciphertext, or held in reset, fills its buffer after the next marker and
+       stalls the other 31 units for ever.
+     - serious
+     - ``CONTROL.JOIN``, cleared by reset and sampled at each marker. With JOIN at 0 the unit drops
+       the pass with ``key_ready`` high. The key source leaves out units held in reset.
+     - bench runs ``join_drop`` and ``core_reset_rejoin``
+   * - S3
+     - The asynchronous assertion of ``rst_n`` gates ``key_ready`` at any time, so the source's ready
+       register can go metastable and miscount a beat for all units.
+     - serious
+     - Both edges of each reset are synchronized in its own domain, and every register resets
+       synchronously. The reset takes effect two cycles after the pin, which the minimum reset length
+       includes.
+     - bench run ``resets``; ``signoff`` crossings (open)
+   * - S4
+     - Every bank slice needs all eight read and eight write lanes, about 9,000 track crossings in a
+       column pair against about 8,000 available.
+     - serious
+     - Fixed by the row-split mapping of R8: a bank is read by one tile's lane only and written by the
+       four return slots of its row only, so a lane needs to reach two banks (reads) or its row's
+       eight (writes), not all sixteen.
+     - top floorplan and global route (open)

@@ -1,0 +1,723 @@
+Trona-BRU plan
+==============
+
+Trona-BRU is the blind-rotation unit of a TFHE bootstrapping accelerator. One unit holds one
+accumulator and runs the 630 CMux steps of gate bootstrapping on it while the bootstrapping key
+streams in on the west edge. Thirty-two units share the key stream in lockstep, so the step schedule
+is fixed and does not depend on the mask coefficient or the data. The unit is hardened on ASAP7 at
+1.066 GHz (period 0.938 ns) at the slow corner (SS, 0.63 V, 100 C), as eight copies of one logic-only
+butterfly tile under a top level that holds all 33 SRAMs.
+
+The ports, registers, stream formats and resets seen by a user are specified in the interface note
+(Trona-BRU interface). This note fixes the arithmetic, the units, the memories and their mapping, the
+step schedule, the tile slots, clocks, scan, floorplan and power. Two executable models go with it:
+the reference model fixes every bit of the arithmetic, and the cycle model runs the schedule of this
+note cycle by cycle, checks every SRAM port in every cycle and compares its result with the reference
+model.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+   * - Polynomial size N, k
+     - 1,024, k = 1 (the accumulator is two polynomials A and B)
+   * - Torus
+     - 32 bits
+   * - Decomposition
+     - three signed digits of base 2^7 a coefficient, six digit polynomials a step
+   * - Steps
+     - 630, mask coefficients 0 to 2,047
+   * - Transform
+     - 512-point complex, negacyclic, twist merged into the twiddles
+   * - Complex value
+     - two 30-bit two's-complement fields in a 64-bit slot
+   * - Partial sum
+     - 40-bit complex
+   * - Clock
+     - 0.938 ns (core), 5.0 ns (register port, asynchronous)
+
+Arithmetic
+----------
+
+All rounding is round half to even. For an integer x and k >= 1 we write RHE(x, k) for x / 2^k
+rounded that way. In hardware it is (x + 2^(k-1) - 1 + x[k]) >> k, one addition and no compare.
+Results are reduced to their field width in two's complement. The reference model counts every value
+that would not fit, and none did in the study below.
+
+Decomposition and fold
+^^^^^^^^^^^^^^^^^^^^^^
+
+A step with mask coefficient a forms D = X^a ACC - ACC with X^1024 = -1. Each 32-bit coefficient t of
+D is rounded to 21 bits and split into three signed digits:
+u = t + 2^31 + 2^24 + 2^17 + 2^10 mod 2^32, and digit i (1 to 3, 1 the most significant) is
+((u >> (32 - 7i)) & 127) - 64, in [-64, 63]. Digit i of polynomial P (A = 0, B = 1) is digit
+polynomial 3P + i - 1.
+
+A digit polynomial d becomes 512 complex values z[j] = d[j] 2^22 + i d[j + 512] 2^22. The scale 2^22
+is the largest that keeps the first stage inside 30 bits for digits of magnitude 64.
+
+Forward transform
+^^^^^^^^^^^^^^^^^
+
+With zeta = e^(i pi/1024), the folded vector is the polynomial Z(x) = sum z[j] x^j reduced modulo
+x^512 - i, and its transform is Z evaluated at the 512 roots of x^512 = i. These are zeta^(4k+1), so the
+twist by zeta^j is part of the transform and the decomposer only folds.
+
+The transform is a Cooley-Tukey splitting in nine stages. Stage s (1 to 9) has 2^(s-1) blocks of
+1024 >> s positions, block m starting at position m (1024 >> s). Each block
+stands for a remainder modulo x^h - zeta^E(s,m), with E(1,0) = 512, E(s+1,2m) = E(s,m)/2 and
+E(s+1,2m+1) = E(s,m)/2 + 1024. In closed form E(s,m) = (512 + 2048 brev(m)) >> (s - 1), where brev
+reverses the s - 1 bits of m. The block's twiddle is w = zeta^(E(s,m)/2), and for a = v[j], b = v[j + h]
+(h = 512 >> s) the butterfly is
+
+* v[j] = RHE(a 2^28 + w b, 29)
+* v[j + h] = RHE(a 2^28 - w b, 29)
+
+with the exact complex product w b. Every forward stage therefore halves. After nine stages position l
+holds Z(zeta^E(10,l)) 2^22 / 512. We call l the leaf position. Leaf positions are never reordered, so
+the multiply-accumulate and the inverse work on them directly.
+
+Twiddles
+^^^^^^^^
+
+Every twiddle is a power zeta^e, e mod 2,048. The quarter-wave table holds
+T[w] = floor(2^28 cos(pi w/1024) + 0.5) for w = 0 to 512, two points a 64-bit word: word w (0 to 255)
+is T[w] in bits 29:0 and T[512 - w] in bits 61:32. For e with quadrant q = e >> 9 and rest r = e & 511:
+
+* r < 256: (C, S) = (low, high) of word r
+* r > 256: (C, S) = (high, low) of word 512 - r
+* r = 256: C = S = T[256], a constant
+
+and zeta^e = (C, S), (-S, C), (-C, -S) or (S, -C) for q = 0 to 3, in Q28. The inverse uses the
+conjugate, exponent 2048 - e.
+
+Multiply-accumulate
+^^^^^^^^^^^^^^^^^^^
+
+The key spectrum K(d,p) multiplies digit d into output polynomial p. The host computes it from the
+key polynomial k (signed 32-bit coefficients) as K[l] = round(sum over j of (k[j] + i k[j + 512])
+zeta^(E(10,l) j) / 2^9), saturated to 30 bits. The scale 2^-9 leaves 0.9 bits of headroom over the
+largest value seen in the study.
+
+For each output polynomial and leaf position the unit forms
+psum = sum over d of RHE(X_d K(d,p), 16) in 40 bits, where X_d is the transform of digit polynomial d.
+The partial sums peak 0.9 bits below the 40-bit limit.
+
+Inverse transform
+^^^^^^^^^^^^^^^^^
+
+The inverse input is Y = RHE(psum, S_I). The inverse is the Gentleman-Sande reverse of the forward
+splitting, stages 9 down to 1, with the conjugate twiddle w* of each block:
+
+* v[j] = RHE((a + b) 2^28, 28 + H_s)
+* v[j + h] = RHE((a - b) w*, 28 + H_s)
+
+H_s is 1 for the stages that halve. The result is the folded product (real part coefficient j,
+imaginary part coefficient j + 512), scaled by 2^-F with F = 3 + S_I + (number of halving stages). The
+decomposer rounds it to the torus as RHE(o, -F) for F < 0 and o 2^F for F >= 0, and adds it into ACC.
+With the chosen scaling F is 18, so this rounding has no fraction bits left and is an exact
+shift.
+
+Scaling and noise
+^^^^^^^^^^^^^^^^^
+
+The reference model's noise study (``model/noise_study.py``) runs 16 gate bootstrappings of 630 steps
+at the real parameters (binary LWE key of 630 bits, binary RLWE key, key noise 2^-25, LWE noise
+2^-15), with the fixed-point model and with exact integer arithmetic, and compares the decrypted
+phases. For each inverse scaling it takes the smallest S_I that leaves no overflow anywhere and at
+least one bit of headroom in the inverse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scaling
+     - S_I
+     - F
+     - Phase error RMS
+     - NAND error probability
+   * - exact integer arithmetic
+     -
+     -
+     - 2.2e-3
+     - 2e-57
+   * - no halving
+     - 15
+     - 18
+     - 2.6e-1
+     - 0.86
+   * - halving at stages 8, 6, 4, 2
+     - 11
+     - 18
+     - 5.0e-2
+     - 0.38
+   * - halving at stages 4, 3, 2, 1
+     - 11
+     - 18
+     - 3.6e-2
+     - 0.21
+
+We use the last: S_I = 11, the inverse halves in stages 4 to 1, and F = 18. Its smallest inverse
+headroom is 1.1 bits, at stage 5. The error of a step is about 2^18 torus units RMS a coefficient, of
+which the forward transform gives half of the variance (the last stage a quarter, each earlier stage
+about half the next) and the multiply-accumulate and inverse the other half.
+
+The result is not good enough for gate bootstrapping: even an error-free inverse would leave a NAND
+error probability of about 8%, and 1e-4 would need a step error about 1.7 bits smaller. The forward
+halving at every stage and the 30-bit fields are fixed by the requirements, so this is a limit of the
+specified number format and not of the implementation. It stands as an open finding in the design
+review. Note also that the 40-bit partial sums have only 0.9 bits of headroom and the key spectra 0.9
+bits, both set by the formats. At F = 17 the multiply-accumulate overflowed in the study, because the
+accumulator then moves in steps that bias the third digit. With F = 18 and a test polynomial that is a
+multiple of 2^18 the third digit of every coefficient is zero, so a third of the transform and multiply
+work of a gate bootstrapping carries zeros.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+   * - top
+     - ``bru_sequencer``
+     - ciphertext life cycle, step counter, decomposer passes, the two row programs, MAC arbitration
+   * - top
+     - ``bru_bank_feeder``
+     - per row: slot streams for four tiles, bank reads and writes, twiddle expansion, key values,
+       digit lane, return write select
+   * - top
+     - ``bru_decomposer``
+     - add-back pass (last inverse stage, rounding, add), fold pass (rotation, digits, fold, first
+       forward stage), copy-back pass
+   * - top
+     - ``bru_key_buffer``
+     - key ring of four macros, staging, pass marker and join, table load
+   * - top
+     - ``bru_ciphertext_port``
+     - ciphertext in and out, mask coefficients
+   * - top
+     - ``bru_register_port``, ``bru_registers``
+     - register handshake in ``reg_clk`` and the register file in the core domain
+   * - top
+     - wrappers
+     - ``bru_sram_*``, ``bru_clock_gate`` (ICGx1), ``bru_sync`` (two flops), ``bru_reset_sync``
+   * - tile
+     - ``tile_row_bus``
+     - forward register by the west edge, return register by the east edge
+   * - tile
+     - ``tile_butterfly``
+     - one radix-2 butterfly with one three-stage 30 x 30 complex multiplier for twiddle and key
+       products
+   * - tile
+     - ``tile_accumulator``
+     - two 40-bit complex accumulators, each accumulate closing in one cycle, and the pack registers
+   * - tile
+     - ``tile_repair_buffer``
+     - re-pairing buffer, three sets of eight complex entries
+
+Memories
+--------
+
+All 33 macros sit in the top behind wrappers. The wrappers' simulation models (``rtl/models``) write
+whole words and return old data on a read in a write cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Word
+   * - spectrum banks
+     - fakeram_256x128
+     - 16
+     - two complex values (a pair of leaf positions), or one 40-bit complex partial sum, or four
+       accumulator coefficients
+   * - key ring
+     - fakeram_256x128
+     - 4
+     - one key beat, K(d,0) in bits 63:0 and K(d,1) in bits 127:64
+   * - twiddle tables
+     - fakeram_256x64
+     - 8
+     - T[w] and T[512 - w], one table a tile, all eight alike
+   * - accumulator
+     - fakeram_256x64
+     - 4
+     - macro q, word r: {B[256q + r], A[256q + r]}
+   * - mask coefficients
+     - fakeram7_256x34
+     - 1
+     - three 11-bit coefficients a word (210 words for 630 steps)
+
+Bank mapping
+^^^^^^^^^^^^
+
+The 16 banks are numbered 8 row + 2 tile + letter. Row 0 (south) and row 1 (north) each own eight
+banks, and tile t of a row owns banks 2t (letter A) and 2t + 1 (letter B) of that row. Row h works on
+half h of every spectrum, leaf positions 256h + p with p = 0 to 255, so a row's tiles never touch
+the other row's banks. The decomposer does the first forward stage and the last inverse stage, the
+only ones that mix the two halves.
+
+Inside a row each of stages 2 to 9 of a transform is done in four passes of two stages. A pass has 16
+blocks of four groups, and a group is the four positions that its two stages combine. The pass tables
+below give the bits of the local position p (p7 to p0) that each role takes. The stage-1 bit u and the
+stage-2 bit v span a group, the bits gh and pair order the four groups of a block, the tile function
+picks the block's tile and the round function its round.
+
+.. list-table:: Forward passes
+   :header-rows: 1
+
+   * - Pass
+     - Stages
+     - u, v
+     - gh, pair
+     - Tile
+     - Round
+   * - 1
+     - 2, 3
+     - p7, p6
+     - p5, p4
+     - p1p0 xor offset(d)
+     - p3p2
+   * - 2
+     - 4, 5
+     - p5, p4
+     - p3, p2
+     - p7p6 xor p1p0
+     - p1p0
+   * - 3
+     - 6, 7
+     - p3, p2
+     - p1, p0
+     - p7p6 xor p5p4
+     - p7p6
+   * - 4
+     - 8, 9
+     - p1, p0
+     - p2, p3
+     - p7p6 xor p5p4
+     - p5p4
+
+.. list-table:: Inverse passes
+   :header-rows: 1
+
+   * - Pass
+     - Stages
+     - u, v
+     - gh, pair
+     - Tile
+     - Round
+   * - 1
+     - 9, 8
+     - p0, p1
+     - p2, p3
+     - p7p6 xor p5p4
+     - p5p4
+   * - 2
+     - 7, 6
+     - p2, p3
+     - p4, p5
+     - p7p6 xor p1p0
+     - p7p6
+   * - 3
+     - 5, 4
+     - p4, p5
+     - p6, p7
+     - p3p2 xor p1p0
+     - p1p0
+   * - 4
+     - 3, 2
+     - p6, p7
+     - p4, p5
+     - p3p2 xor p1p0
+     - p1p0
+
+The tile functions are chosen so that in every pass the four words that the four tiles emit in one
+slot go to four different tiles: the bits over which a pass's tiles differ are block bits of the next
+pass, and the next pass's tile function is one-to-one on them. The first forward pass adds a digit
+offset (0, 1, 2, 0, 1, 2 for digits 0 to 5) so that the fold pass can write three digits a cycle into
+three tiles. Pass 4 of each direction emits its stage-2 pairs directly, which gives the
+multiply-accumulate words of positions (2i, 2i + 1) and the add-back pass words of positions
+(m, m + 128).
+
+Each tile's 512 words hold these regions (rows of 256-word banks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank, rows
+     - Contents
+   * - A, 32d to 32d + 31
+     - digit d: first-pass input (from the fold pass), third-pass input, then its final spectrum at the
+       tile that multiplies it (position pair 2i, 2i + 1 at tile i >> 5, row 32d + (i & 31))
+   * - A, 192 to 255
+     - second- and fourth-pass inputs of the two digits in flight; add-back input of polynomial p at
+       tiles 2 and 3
+   * - B, 0 to 127
+     - partial sums, (position, polynomial) at row 4 (i & 31) + 2 (position & 1) + p; accumulator
+       copies during the decomposer passes (tiles 0 and 1)
+   * - B, 128 to 255
+     - inverse passes 1 to 4 of both polynomials; add-back input at tiles 2 and 3
+
+The accumulator copies take bank B of tiles 0 and 1: copy 0 (read at r in the fold pass) in row 0,
+copy 1 (read at the rotated address (r - a) mod 256) in row 1, polynomial A in tile 0 and B in tile
+1, coefficient r + 256q in bits 32q + 31 to 32q of row r. The fold pass reads the copies from four
+fixed banks and writes digits only into banks A, so its accesses never meet whatever the mask. The
+cycle model checks this for all 2,048 masks.
+
+Key ring
+^^^^^^^^
+
+The ring holds 1,024 beats. Beat n of a pass (counted from its marker) lives at slot n mod 1,024, in
+macro (slot + (slot >> 9)) & 3 at row slot >> 2. The skew by slot >> 9 puts the two digits of a
+multiply-accumulate pair, 512 beats apart, into different macros. A row in its multiply-accumulate
+reads two beats a cycle, and an arriving beat is written in the cycle after it arrives unless one of
+those reads takes its macro, in which case it waits in a four-entry staging queue. The cycle model saw
+at most two beats waiting. ``key_ready`` is high while the slots of the next five beats are free.
+
+Step schedule
+-------------
+
+A step has three phases: the decomposer's add-back and fold passes, then the two row programs, which
+run side by side.
+
+* Add-back pass, 256 cycles. For r in the order 0, 128, 1, 129 and so on, the decomposer reads the four
+  accumulator macros at r and the add-back inputs of both halves, does the last inverse stage, rounds
+  by 2^F, adds into ACC and writes the new coefficients into both copies. Step 0 adds nothing.
+* Fold pass, 256 cycles. It reads copy 0 at r and copy 1 at (r - a) mod 256, rotates, subtracts,
+  splits into digits, folds, does the first forward stage and writes each digit's words into the first
+  forward pass's banks. It also writes the new ACC into the accumulator macros.
+* Row program, the same in both rows. For each digit pair (0,1), (2,3), (4,5): the four forward passes
+  of both digits, interleaved by pass (32 rounds of 16 cycles), then the pair's multiply-accumulate (32
+  windows of 8 cycles). Then the four inverse passes of both polynomials (32 rounds).
+
+A closing add-back pass after the last step adds the last result, and a copy-back pass puts the final
+accumulator into the macros for the ciphertext-out stream.
+
+Rounds and windows
+^^^^^^^^^^^^^^^^^^
+
+A round gives each of the four tiles of a row one block. The even slots 0 to 14 of the round carry the
+block's eight stage-1 butterflies (word A and word B of each group), the odd slots carry the stage-2
+butterflies, two a group, of the block's first pair of groups in slots 9 to 15 and of its second pair
+in slots 1 to 7 of the next round. The emits of the block's eight words take the odd slots 13 to 27,
+each 8 cycles after its slot. A round therefore overlaps its neighbours like a software pipeline, and
+the next round can be any pass of any digit.
+
+A window gives each tile one group of eight multiply-accumulate products: two positions, two output
+polynomials and the two digits of the pair, in the order (position, polynomial, digit), so that the
+second digit's product is added to the first's in the next cycle by the same accumulator. The partial
+sums are read in the even slots and written back in the odd ones. The digit words come on the lane in
+the eight slots before the window.
+
+Parity
+^^^^^^
+
+Every read of a round or window leaves an even slot, and every emit an odd slot. Reads reach the SRAMs
+3 cycles before their slot and writes 11 cycles after theirs (plus 2 a row position, which the issue
+skew of 2 cycles a position cancels), so all reads land in odd cycles and all writes in even cycles.
+A tile reads only its own two banks, one word a cycle at most, and the four writes of a slot go to four
+different tiles. No bank therefore sees two accesses in a cycle, whatever the mix of passes, digits
+and windows.
+
+Rules of the row programs
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Rounds and windows start at even cycles. The sequencer fixes each one 20 cycles ahead, which covers
+  the earliest read of its last tile.
+* A row's first window starts at least 28 cycles after its last round, when the round's odd slots are
+  free.
+* One row at a time runs windows, because the ring gives two beats a cycle. The other row's first
+  window starts at least 12 cycles after the first row's last.
+* Window w of pair (d, d + 1) in row h starts only when beat 3072 n + 512 (d + 1) + 256 h + 8 w + 7 of
+  step n is in the ring.
+* The next step's add-back pass starts in the cycle after the rows' last bank write.
+
+Cycle budget
+^^^^^^^^^^^^
+
+The cycle model runs these rules with a key source at full rate that sees ``key_ready`` one cycle
+late. Its figures (``python3 model/cycle_model.py --masks 0,1,255,256,300,1024,2047 --sweep``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Step
+     - 3,688 cycles for every mask (3,687 for the first step of a pass)
+   * - Decomposer passes
+     - 526 cycles (two passes of 256 and their pipelines)
+   * - Row work, each row
+     - 96 forward rounds, 96 windows, 32 inverse rounds: 2,816 cycles
+   * - Key port
+     - 3,072 beats a step, 83% busy
+   * - Multipliers
+     - 22,528 products a step on 8 tiles, 76% busy
+   * - Bank accesses a step
+     - 13,312 reads and 14,336 writes on 16 banks
+   * - Key staging
+     - at most 2 beats
+   * - Margin to the goal of 3,800
+     - 112 cycles (2.9%)
+
+The first forward stage and the last inverse stage run in the decomposer, so the tiles do 22,528
+products a step instead of 24,576. The rest of the step, 346 cycles beyond the decomposer passes and
+the row work, is pipeline fill, the gaps before and after each row's windows, and the wait for the
+second row's windows. A ciphertext adds a closing add-back and copy-back, about 540 cycles.
+
+Re-pairing depth
+^^^^^^^^^^^^^^^^
+
+A block's 16 values live from their stage-1 butterfly to their emit, about 20 cycles, and a block
+starts every 16. The parity rule moves the stage-2 butterflies and emits half a round later than a
+contiguous program would, so the buffers of three pairs of groups are live at once. The depth is
+therefore 24 entries, three sets of eight, the top of the accepted range. A depth of 16 would need a
+bubble in every round and would not meet the step goal.
+
+Tile slots
+----------
+
+Forward slot
+^^^^^^^^^^^^
+
+Each cycle the feeder sends four slots into a row. Slot 0 is the first tile's, and each tile passes
+slots 1 to 3 east as slots 0 to 2 of its neighbour. Tile q of a row is issued 2q cycles before tile 0
+for the same lockstep time, so that the four return words of a slot reach the feeder together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - valid
+     - the slot carries something
+   * - 2:1
+     - op
+     - 0 none, 1 butterfly on the word, 2 butterfly on two buffer entries, 3 multiply-accumulate
+   * - 3
+     - inverse
+     - butterfly arithmetic, 0 forward, 1 inverse
+   * - 4
+     - halve
+     - the inverse butterfly halves
+   * - 6:5
+     - set
+     - buffer set, 0 to 2
+   * - 9:7
+     - entry0
+     - entry {gh, u, v} of out0, or of a and out0
+   * - 12:10
+     - entry1
+     - entry of out1, or of b and out1
+   * - 13
+     - mac_acc
+     - accumulator, the output polynomial
+   * - 14
+     - mac_chain
+     - 1 adds to the accumulator, 0 adds to the partial sum in the word
+   * - 16:15
+     - mac_digit
+     - {digit of the pair, position of the word}
+   * - 17
+     - mac_round
+     - round the result by S_I into the pack register
+   * - 19:18
+     - emit
+     - 0 none, 1 buffer pair, 2 this slot's product sum, 3 pack register
+   * - 21:20
+     - emit_set
+     - buffer set of the emit
+   * - 24:22
+     - emit_low
+     - entry for bits 63:0
+   * - 27:25
+     - emit_high
+     - entry for bits 127:64
+   * - 28
+     - emit_pack
+     - pack register of the emit
+   * - 29
+     - lane_shift
+     - shift the lane into the digit register
+   * - 30
+     - digit_swap
+     - the eight lane words become the current digit pair
+   * - 42:31
+     - addr
+     - destination (bank 11:8, row 7:0) of the word emitted 8 cycles later
+   * - 106:43
+     - coef
+     - twiddle (Q28) or key value
+   * - 138:107
+     - lane
+     - 32 bits of a digit word
+   * - 266:139
+     - word
+     - two complex values, or a partial sum in bits 79:0
+
+Return slot
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - valid
+   * - 12:1
+     - addr
+   * - 140:13
+     - word
+
+Tile behaviour
+^^^^^^^^^^^^^^
+
+For a slot in the tile's forward register in cycle T:
+
+* op 1 butterflies the word's two values (low value a) with the coefficient and writes out0 and out1
+  into entry0 and entry1 of the set. The entries can be read from cycle T + 6 and keep their old
+  value for every read before.
+* op 2 reads entry0 and entry1 in cycle T, butterflies them and writes the results back in place.
+* op 3 multiplies the selected digit value by the key value, rounds the product by 2^-16 and adds it
+  to the accumulator (chain) or to the word's partial sum, into accumulator mac_acc. A chained op in
+  the next slot sees the result, so each accumulate closes in one cycle. With mac_round the sum is
+  rounded by 2^-S_I into pack register mac_acc, half mac_digit[0].
+* emit puts a word on the tile's return slot 0 in cycle T + 8 with this slot's address: the two
+  buffer entries (read in cycle T + 7), the product sum of this slot, or the pack register including
+  this slot's rounding.
+
+Row buses
+---------
+
+* Forward link: three slots of 267 bits east of each tile (the first tile takes four from the feeder).
+  Return link: three slots of 141 bits west into each tile. With reset, scan enable, test mode and
+  eight scan segments a link is 1,235 signals.
+* Reach: the SRAM address is registered in cycle 0, its data in cycle 1, the feeder register in cycle
+  2 and the slot register in cycle 3. The first tile holds its slot in cycle 4 and the last in cycle
+  7, within the required 8.
+* Each tile registers the forward bus once by its west edge and the return bus once by its east edge,
+  so every tile-to-tile path crosses one tile width of wire.
+* West and east pins of one signal are on the same track (M4 and M6) with the same track offset of
+  12 nm at both levels, so neighbours join with straight wires and the mirrored north row stays on
+  track when its lower edge plus the tile height is 24 nm above a multiple of 192 nm.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode func
+     - Mode shift
+   * - core
+     - ``clk``
+     - 0.938 ns
+     - 10 ns
+   * - register
+     - ``reg_clk``
+     - 5.0 ns, asynchronous to ``clk``
+     - 10 ns
+
+* Uncertainty 30 ps for setup and 8 ps for hold. Derates 5% on cells and nets, 10% on the SRAMs, whose
+  only view is typical.
+* Mode func holds ``scan_en`` and ``test_mode`` at 0, mode shift holds both at 1 and runs both clocks
+  at 100 MHz.
+* Each reset pin is synchronized on both edges by two flops in its own domain, and every register
+  resets synchronously. An asynchronous assertion would reach ``key_ready`` and the clock-gate enables
+  in the setup window of their receivers, and the shared key source would then miscount a beat.
+  ``test_mode`` bypasses the synchronizers.
+* Every ready, valid and acknowledge output is gated by its domain's synchronized reset, and the reset
+  opens every clock gate so that gated registers see it.
+* The only crossings are the register handshake (request and acknowledge levels through ``bru_sync``,
+  with the address, data and read data held while they cross).
+* Clock gates (ICGx1 in ``bru_clock_gate``) are enabled by slot valid bits and unit phases, with SE on
+  ``scan_en``.
+
+Scan
+----
+
+There are eight chains at the top. Chain k runs through row k >> 2: from ``scan_in[k]`` through a
+share of the top's flops into the first tile's eastbound segment k & 3, through every tile of the row,
+back through the westbound segment k & 3 of every tile, and out of the first tile to ``scan_out[k]``.
+Each tile has four eastbound and four westbound segments whose pins face their neighbours. The flops
+are swapped for scan flops and stitched by location by the project's own scripts after synthesis.
+SDFH has only an inverted output, so every chain inverts at each flop. No chain ends on a
+synchronizer's first stage.
+
+Floorplan
+---------
+
+The first synthesis fixes the tile's area. The plan below is sized from the estimate of 28,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um^2)
+   * - 20 x fakeram_256x128 (16.72 x 84 um)
+     - 28,090
+   * - 12 x fakeram_256x64 (16.72 x 42 um)
+     - 8,427
+   * - 1 x fakeram7_256x34 (8.93 x 42 um)
+     - 375
+   * - 8 tiles, 56% utilization
+     - about 58,000
+   * - top logic
+     - about 3,000
+   * - keep-out
+     - 900
+   * - outline, about 470 x 295 um
+     - about 138,600
+
+* The tiles take the east part in two rows with 8 um channels between tiles and 10 um between rows.
+  The south row runs to the east edge, and the north row is set about 40 um further west, so the
+  30 x 30 um keep-out at the north-east corner stays clear of it.
+* The SRAMs take the west part in columns, turned in pairs (MY) so that their pin edges face a shared
+  channel. Each tile reads only its own two banks and writes only its row's eight, so the bank columns
+  are ordered by row and tile, and the read lanes do not cross between rows.
+* The spine of top logic (feeder, sequencer, decomposer) stands between the SRAM field and the tile
+  rows, centred between the two row entries. The key ring and the twiddle tables stand against it,
+  and the accumulator and mask macros stand by the west-edge stream pins.
+* The register port sits at the south edge beside its pins.
+* The keep-out holds no cells and no signal or clock wire on any layer. The M8 and M9 mesh may cross
+  it.
+
+Clock tree and power
+--------------------
+
+* ``clk`` enters the west edge at mid-height. The top's tree runs to the spine and then east along the
+  channel between the rows with balanced taps to the eight tile clock pins. Each tile's clock pin is
+  mid-edge on the side that faces that channel, and the north row is mirrored about the x axis.
+* We plan about 280 ps inside the tile and 300 ps from the port to a tile's pin, against the 595 ps
+  insertion target, with a skew of 100 ps or less across all tiles. SRAM clock pins join the register
+  tree after clock-tree synthesis.
+* Tile grid: rails on M1 and M2, straps on M5 and M6, power pins on M6. Top grid: rails in the
+  standard-cell areas, M5 straps over the SRAMs, M7 straps over the tiles, and an M8 and M9 mesh, widest
+  over the SRAM columns. It is fed at bump sites, each rail on a 50 um grid, as points on the M9 straps
+  under each bump's pad.
+* The 3% static drop for each rail is shared as 2.5% for the top and 0.5% for the tile. The top counts
+  6 mW for each 256x128 macro and 4 mW for each smaller one.
+
+Verification
+------------
+
+* The reference model (``model/trona_model.py``) fixes the arithmetic and checks its own transform
+  against floating point (``--selftest``).
+* The cycle model (``model/cycle_model.py``) runs the schedule of this note with real values and stops
+  on any bank, ring or slot conflict, on a read before its write and on a wrong tag. It matches the
+  reference model bit for bit over several steps and masks.
+* The top-level testbench is written from the interface note and checks the final accumulator against
+  the reference model. Its runs and their purpose are listed in the README's verification table.
