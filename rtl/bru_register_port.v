@@ -1,0 +1,137 @@
+// Register port, turning each csr handshake on reg_clk into one access on clk.
+module bru_register_port (
+    input reg_clk,
+    input reg_reset,
+    input csr_req,
+    input csr_write,
+    input [15:0] csr_addr,
+    input [31:0] csr_wdata,
+    output csr_ack,
+    output [31:0] csr_rdata,
+    input clk,
+    input core_reset,
+    output access_valid,
+    output access_write,
+    output [15:0] access_addr,
+    output [31:0] access_wdata,
+    input [31:0] access_rdata
+);
+
+// REGISTER CLOCK DOMAIN
+
+reg request_level;
+reg acknowledged;
+reg [31:0] read_data;
+wire acknowledge_synced;
+wire accept;
+wire complete;
+
+// Held request and read data cross between the clocks without synchronizers. The request is qualified by request_synced and the read data by acknowledge_synced.
+reg held_write;
+reg [15:0] held_addr;
+reg [31:0] held_wdata;
+reg [31:0] held_rdata;
+
+// csr_ack falls in the cycle after csr_req, while the core can still be acknowledging. A request is taken only once that acknowledge is seen low. The same rule keeps a request that follows a reset of this domain alone from completing on the acknowledge of the dropped one.
+assign accept = csr_req & ~request_level & ~acknowledge_synced;
+assign complete = request_level & acknowledge_synced;
+
+always @(posedge reg_clk) begin
+    if (reg_reset | ~csr_req) begin
+        request_level <= 1'b0;
+    end else if (accept) begin
+        request_level <= 1'b1;
+    end
+end
+
+always @(posedge reg_clk) begin
+    if (accept) begin
+        held_write <= csr_write;
+        held_addr <= csr_addr;
+        held_wdata <= csr_wdata;
+    end
+end
+
+always @(posedge reg_clk) begin
+    if (reg_reset | ~csr_req) begin
+        acknowledged <= 1'b0;
+    end else if (complete) begin
+        acknowledged <= 1'b1;
+    end
+end
+
+always @(posedge reg_clk) begin
+    if (reg_reset) begin
+        read_data <= 32'd0;
+    end else if (complete) begin
+        read_data <= held_rdata;
+    end
+end
+
+assign csr_ack = acknowledged & ~reg_reset;
+assign csr_rdata = read_data;
+
+// HANDSHAKE SYNCHRONIZERS
+
+wire request_synced;
+wire register_reset_synced;
+reg acknowledge_level;
+
+bru_sync #(
+    .WIDTH(1)
+) u_request_sync (
+    .clk(clk),
+    .data_in(request_level),
+    .data_out(request_synced)
+);
+
+bru_sync #(
+    .WIDTH(1)
+) u_register_reset_sync (
+    .clk(clk),
+    .data_in(reg_reset),
+    .data_out(register_reset_synced)
+);
+
+bru_sync #(
+    .WIDTH(1)
+) u_acknowledge_sync (
+    .clk(reg_clk),
+    .data_in(acknowledge_level),
+    .data_out(acknowledge_synced)
+);
+
+// CORE CLOCK DOMAIN
+
+reg access_served;
+
+assign access_valid = request_synced & ~access_served & ~core_reset;
+assign access_write = held_write;
+assign access_addr = held_addr;
+assign access_wdata = held_wdata;
+
+// access_served has no reset. A request that was served just before a core reset is then acknowledged again when the reset ends, and is not performed a second time.
+// A request that is high while both domains are in reset is marked as served without an access. It is left over from power-up or dropped by the register-port reset, and the core reset can end before the request level has fallen.
+always @(posedge clk) begin
+    if (~request_synced) begin
+        access_served <= 1'b0;
+    end else if (access_valid | (core_reset & register_reset_synced)) begin
+        access_served <= 1'b1;
+    end
+end
+
+always @(posedge clk) begin
+    if (core_reset) begin
+        acknowledge_level <= 1'b0;
+    end else begin
+        acknowledge_level <= request_synced;
+    end
+end
+
+always @(posedge clk) begin
+    if (access_valid) begin
+        held_rdata <= access_rdata;
+    end
+end
+
+endmodule

@@ -1,0 +1,579 @@
+`timescale 1ns/1ps
+
+module bru_register_port_tb;
+
+localparam real CLK_PERIOD_NS = 0.938;
+localparam real SLOW_CLK_PERIOD_NS = 2.0;
+localparam real REG_CLK_PERIOD_NS = 5.0;
+localparam int CORE_RESET_CYCLES = 16;  // minimum rst_n length
+localparam real REG_RESET_NS = 4 * REG_CLK_PERIOD_NS;  // minimum reg_rst_n length
+localparam int ACK_TIMEOUT = 40;  // reg_clk cycles
+localparam int SWEEP_CYCLES = 64;  // clk cycles, longer than one transfer
+localparam int TRAFFIC_ACCESSES = 400;
+
+// CLOCKS AND PINS
+
+logic clk = 1'b0;
+logic reg_clk = 1'b0;
+logic rst_n = 1'b0;
+logic reg_rst_n = 1'b0;
+logic test_mode = 1'b0;
+real reg_clk_phase_ns;
+real clk_period_ns = CLK_PERIOD_NS;
+
+initial begin
+    forever #(clk_period_ns / 2) clk = ~clk;
+end
+
+// The clocks run from a random phase at incommensurate periods, so their edges sweep past each other.
+initial begin
+    int phase_ps;
+    if (!$value$plusargs("reg_clk_phase_ps=%d", phase_ps)) begin
+        phase_ps = $urandom_range(4999, 1);
+    end
+    reg_clk_phase_ns = phase_ps * 0.001;
+    #(reg_clk_phase_ns);
+    forever #(REG_CLK_PERIOD_NS / 2) reg_clk = ~reg_clk;
+end
+
+// DESIGN
+
+logic csr_req = 1'b0;
+logic csr_write = 1'b0;
+logic [15:0] csr_addr = 16'd0;
+logic [31:0] csr_wdata = 32'd0;
+wire csr_ack;
+wire [31:0] csr_rdata;
+wire core_reset;
+wire reg_reset;
+wire access_valid;
+wire access_write;
+wire [15:0] access_addr;
+wire [31:0] access_wdata;
+wire [31:0] access_rdata;
+
+bru_reset_sync u_core_reset_sync (
+    .clk(clk),
+    .reset_n_pin(rst_n),
+    .test_mode(test_mode),
+    .reset(core_reset)
+);
+
+bru_reset_sync u_reg_reset_sync (
+    .clk(reg_clk),
+    .reset_n_pin(reg_rst_n),
+    .test_mode(test_mode),
+    .reset(reg_reset)
+);
+
+bru_register_port dut (
+    .reg_clk(reg_clk),
+    .reg_reset(reg_reset),
+    .csr_req(csr_req),
+    .csr_write(csr_write),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_ack(csr_ack),
+    .csr_rdata(csr_rdata),
+    .clk(clk),
+    .core_reset(core_reset),
+    .access_valid(access_valid),
+    .access_write(access_write),
+    .access_addr(access_addr),
+    .access_wdata(access_wdata),
+    .access_rdata(access_rdata)
+);
+
+// REGISTER DECODE
+
+// Registers at 0x0000 to 0x003C. Other addresses read 0 and ignore writes.
+// 0x003C reads a count of clk cycles, so read data that is taken late differs from the data of the access.
+logic [31:0] registers [0:15];
+logic [31:0] shadow [0:15];
+logic [31:0] cycle_count = 32'd0;
+
+function automatic bit is_listed(input logic [15:0] addr);
+    return (addr & 16'hffc3) == 16'd0;
+endfunction
+
+function automatic bit is_counter(input logic [15:0] addr);
+    return is_listed(addr) && (addr[5:2] == 4'd15);
+endfunction
+
+assign access_rdata = is_counter(access_addr) ? cycle_count : is_listed(access_addr) ? registers[access_addr[5:2]] : 32'd0;
+
+always @(posedge clk) begin
+    cycle_count <= cycle_count + 32'd1;
+    if (access_valid && access_write && is_listed(access_addr) && !is_counter(access_addr)) begin
+        registers[access_addr[5:2]] <= access_wdata;
+    end
+end
+
+// FAILURES
+
+int errors = 0;
+
+task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    $error("%s", message);
+endtask
+
+// TRANSACTION STATE
+
+bit checking = 1'b0;
+bit requested = 1'b0;
+bit current_write = 1'b0;
+logic [15:0] current_addr = 16'd0;
+logic [31:0] current_wdata = 32'd0;
+int served_count = 0;
+logic [31:0] served_rdata = 32'd0;
+bit abort_open = 1'b0;
+bit late_abort = 1'b0;  // the host keeps csr_req high until the register-port reset has taken effect
+bit expect_service_on_release = 1'b0;
+int completed = 0;
+int aborted = 0;
+int aborted_served = 0;
+int served_total = 0;
+int served_on_release = 0;
+
+// CORE-SIDE MONITOR
+
+bit access_valid_last = 1'b0;
+bit core_reset_last = 1'b1;
+
+always @(posedge clk) begin
+    if (checking && (^access_valid === 1'bx)) begin
+        fail("access_valid unknown after reset");
+    end
+    if (checking && access_valid && (^{access_write, access_addr, access_wdata} === 1'bx)) begin
+        fail("access unknown");
+    end
+    if (checking && access_valid) begin
+        served_total++;
+        if (core_reset) begin
+            fail("access presented while the core is in reset");
+        end
+        if (access_valid_last) begin
+            fail("access_valid high for two cycles");
+        end
+        if (!requested) begin
+            fail("access with no request");
+        end else if (access_write !== current_write || access_addr !== current_addr || access_wdata !== current_wdata) begin
+            fail("access differs from the request");
+        end
+        served_count++;
+        served_rdata = access_rdata;
+        if (served_count > 1) begin
+            fail("request served twice");
+        end
+    end
+    if (checking && expect_service_on_release && core_reset_last && !core_reset) begin
+        if (!access_valid) begin
+            fail("pending request not served in the first cycle after the core reset");
+        end
+        served_on_release++;
+        expect_service_on_release = 1'b0;
+    end
+    access_valid_last <= access_valid;
+    core_reset_last <= core_reset;
+end
+
+// REGISTER-SIDE MONITOR
+
+bit ack_last = 1'b0;
+logic [31:0] rdata_last = 32'd0;
+bit reg_reset_last = 1'b1;
+bit csr_req_sampled = 1'b0;
+
+always @(posedge reg_clk) begin
+    csr_req_sampled <= csr_req;
+end
+
+always @(negedge reg_clk) begin
+    if (checking) begin
+        if (^{csr_ack, csr_rdata} === 1'bx) begin
+            fail("csr_ack or csr_rdata unknown after reset");
+        end
+        if (reg_reset && csr_ack) begin
+            fail("csr_ack high while the register port is in reset");
+        end
+        if (reg_reset && reg_reset_last && csr_rdata !== 32'd0) begin
+            fail("csr_rdata not cleared by the register-port reset");
+        end
+        if (csr_ack && !ack_last && !csr_req_sampled) begin
+            fail("csr_ack rose with csr_req low");
+        end
+        if (csr_ack && ack_last && csr_rdata !== rdata_last) begin
+            fail("csr_rdata changed while csr_ack was high");
+        end
+    end
+    ack_last <= csr_ack;
+    rdata_last <= csr_rdata;
+    reg_reset_last <= reg_reset;
+end
+
+// HOST
+
+// The host acts at the falling edge of reg_clk. host_time keeps it from skipping an edge between two accesses.
+realtime host_time = 0;
+
+task automatic host_cycle();
+    @(negedge reg_clk);
+    host_time = $realtime;
+endtask
+
+// An aborted write may or may not have been performed, and served_count tells which.
+task automatic settle_abort();
+    if (abort_open) begin
+        if (served_count > 0) begin
+            aborted_served++;
+            if (current_write && is_listed(current_addr) && !is_counter(current_addr)) begin
+                shadow[current_addr[5:2]] = current_wdata;
+            end
+        end
+        abort_open = 1'b0;
+    end
+endtask
+
+task automatic host_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata);
+    int cycles;
+    logic [31:0] expected;
+
+    // wait for the previous handshake
+    cycles = 0;
+    if ($realtime != host_time) begin
+        host_cycle();
+    end
+    while (!reg_rst_n || csr_ack) begin
+        host_cycle();
+        cycles++;
+        if (cycles > ACK_TIMEOUT) begin
+            fail("csr_ack stays high between accesses");
+            return;
+        end
+    end
+    settle_abort();
+
+    // request
+    current_write = write;
+    current_addr = addr;
+    current_wdata = wdata;
+    served_count = 0;
+    requested = 1'b1;
+    csr_write = write;
+    csr_addr = addr;
+    csr_wdata = wdata;
+    csr_req = 1'b1;
+
+    // acknowledge, or a register-port reset
+    cycles = 0;
+    forever begin
+        host_cycle();
+        if (late_abort ? reg_reset : !reg_rst_n) begin
+            csr_req = 1'b0;
+            abort_open = 1'b1;
+            aborted++;
+            return;
+        end
+        if (csr_ack) begin
+            break;
+        end
+        cycles++;
+        if (cycles > ACK_TIMEOUT) begin
+            fail("no csr_ack");
+            csr_req = 1'b0;
+            requested = 1'b0;
+            return;
+        end
+    end
+
+    if (served_count != 1) begin
+        fail("csr_ack for a request that the core has not served");
+    end
+    expected = is_listed(addr) ? shadow[addr[5:2]] : 32'd0;
+    if (!write && csr_rdata !== served_rdata) begin
+        fail("csr_rdata differs from the data of the access");
+    end
+    if (!write && !is_counter(addr) && csr_rdata !== expected) begin
+        fail($sformatf("read of 0x%04h gave 0x%08h, expected 0x%08h", addr, csr_rdata, expected));
+    end
+    if (write && is_listed(addr) && !is_counter(addr)) begin
+        shadow[addr[5:2]] = wdata;
+    end
+    completed++;
+    csr_req = 1'b0;
+
+    // release
+    cycles = 0;
+    forever begin
+        host_cycle();
+        if (!reg_rst_n || !csr_ack) begin
+            break;
+        end
+        cycles++;
+        if (cycles > ACK_TIMEOUT) begin
+            fail("csr_ack does not fall");
+            break;
+        end
+    end
+    if (!csr_ack) begin
+        requested = 1'b0;
+    end
+endtask
+
+function automatic logic [15:0] random_addr();
+    if ($urandom_range(7, 0) == 0) begin
+        return 16'($urandom());
+    end
+    return {10'd0, 4'($urandom()), 2'd0};
+endfunction
+
+task automatic random_access();
+    host_access(1'($urandom()), random_addr(), $urandom());
+endtask
+
+task automatic idle_cycles(input int count);
+    repeat (count) host_cycle();
+endtask
+
+// RESET PULSES
+
+task automatic pulse_core_reset(input real extra_ns);
+    rst_n = 1'b0;
+    #(CORE_RESET_CYCLES * clk_period_ns + extra_ns);
+    rst_n = 1'b1;
+endtask
+
+task automatic pulse_reg_reset(input real length_ns);
+    reg_rst_n = 1'b0;
+    #(length_ns);
+    reg_rst_n = 1'b1;
+endtask
+
+task automatic wait_core_reset_done();
+    #(3 * clk_period_ns);
+    while (core_reset) @(posedge clk);
+endtask
+
+task automatic wait_core_reset_asserted();
+    while (!core_reset) @(posedge clk);
+    #0.1;
+endtask
+
+task automatic wait_reg_reset_done();
+    #(3 * REG_CLK_PERIOD_NS);
+    while (reg_reset) @(posedge reg_clk);
+endtask
+
+// A reset of the given kind starts offset clk cycles after csr_req rises, at a random point inside the cycle.
+// kind 0 is rst_n alone, 1 is reg_rst_n alone and 2 is both together.
+task automatic reset_during_transfer(input int kind, input int offset);
+    fork
+        random_access();
+        begin
+            wait (csr_req);
+            repeat (offset) @(posedge clk);
+            #($urandom_range(900, 1) * 0.001);
+            fork
+                if (kind != 1) begin
+                    pulse_core_reset(0.0);
+                end
+                if (kind != 0) begin
+                    pulse_reg_reset(REG_RESET_NS);
+                    @(negedge reg_reset);
+                end
+            join
+        end
+    join
+    if (kind == 0) begin
+        wait_core_reset_done();
+    end else begin
+        // access in the first register cycle after the reset, reading the address of the dropped request
+        host_access(1'b0, current_addr, 32'd0);
+    end
+    random_access();
+    random_access();
+endtask
+
+// TESTS
+
+bit traffic_running;
+
+initial begin
+    for (int i = 0; i < 16; i++) begin
+        registers[i] = 32'd0;
+        shadow[i] = 32'd0;
+    end
+
+    // power-up from a random state, both resets at their minimum length
+    fork
+        pulse_core_reset(0.0);
+        pulse_reg_reset(REG_RESET_NS);
+        begin
+            repeat (3) @(posedge reg_clk);
+            checking = 1'b1;
+        end
+    join
+    wait_core_reset_done();
+    wait_reg_reset_done();
+    if (csr_ack !== 1'b0 || csr_rdata !== 32'd0) begin
+        fail("csr_ack or csr_rdata not cleared by reset");
+    end
+
+    // first accesses
+    host_access(1'b0, 16'h0004, 32'd0);
+    host_access(1'b1, 16'h0004, 32'h1234_5678);
+    host_access(1'b0, 16'h0004, 32'd0);
+    host_access(1'b1, 16'h1000, 32'hffff_ffff);
+    host_access(1'b0, 16'h1000, 32'd0);
+
+    // traffic with random gaps
+    for (int i = 0; i < TRAFFIC_ACCESSES; i++) begin
+        random_access();
+        idle_cycles($urandom_range(3, 0));
+    end
+    $display("traffic: %0d accesses completed", completed);
+
+    // each reset, and both together, in every clk cycle of a transfer
+    for (int style = 0; style < 2; style++) begin
+        late_abort = style[0];
+        for (int kind = 0; kind < 3; kind++) begin
+            for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
+                reset_during_transfer(kind, offset);
+            end
+        end
+    end
+    late_abort = 1'b0;
+    $display("sweep: %0d completed, %0d dropped by reg_rst_n, %0d of them performed", completed, aborted, aborted_served);
+
+    // a request that waits through the core reset is served in the first cycle after it
+    for (int i = 0; i < 16; i++) begin
+        fork
+            pulse_core_reset(6 * REG_CLK_PERIOD_NS + $urandom_range(999, 0) * 0.001);
+            begin
+                #(3 * clk_period_ns);
+                expect_service_on_release = 1'b1;
+                random_access();
+            end
+        join
+        wait_core_reset_done();
+        random_access();
+    end
+    if (served_on_release != 16) begin
+        fail("not every request waiting through a core reset was checked");
+    end
+
+    // a request that waits through a core reset and is then dropped by reg_rst_n is not performed, even when the core reset ends first
+    late_abort = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+        rst_n = 1'b0;
+        wait_core_reset_asserted();
+        fork
+            random_access();
+            begin
+                #(4 * REG_CLK_PERIOD_NS);
+                fork
+                    pulse_reg_reset(REG_RESET_NS);
+                    begin
+                        @(posedge reg_reset);
+                        @(posedge clk);
+                        #0.1;
+                        rst_n = 1'b1;
+                    end
+                join
+                @(negedge reg_reset);
+            end
+        join
+        if (served_count != 0) begin
+            fail("request dropped by reg_rst_n performed after the core reset");
+        end
+        host_access(1'b0, current_addr, 32'd0);
+        random_access();
+    end
+    late_abort = 1'b0;
+
+    // a 500 MHz core clock, at which the acknowledge of a dropped request can outlast reg_rst_n
+    clk_period_ns = SLOW_CLK_PERIOD_NS;
+    for (int style = 0; style < 2; style++) begin
+        late_abort = style[0];
+        for (int offset = 0; offset < SWEEP_CYCLES / 2; offset++) begin
+            reset_during_transfer(1, offset);
+        end
+    end
+    late_abort = 1'b0;
+    clk_period_ns = CLK_PERIOD_NS;
+    $display("slow clock: %0d completed, %0d dropped by reg_rst_n", completed, aborted);
+
+    // resets at random times in traffic, alone and overlapping
+    traffic_running = 1'b1;
+    fork
+        begin
+            for (int i = 0; i < TRAFFIC_ACCESSES; i++) begin
+                random_access();
+                idle_cycles($urandom_range(2, 0));
+            end
+            traffic_running = 1'b0;
+        end
+        while (traffic_running) begin
+            #($urandom_range(200, 20) * 1.0);
+            case ($urandom_range(3, 0))
+                0: pulse_core_reset($urandom_range(30, 0));
+                1: begin
+                    late_abort = 1'($urandom());
+                    pulse_reg_reset(REG_RESET_NS + $urandom_range(30, 0));
+                end
+                2: fork
+                    pulse_core_reset(0.0);
+                    pulse_reg_reset(REG_RESET_NS);
+                join
+                default: fork
+                    pulse_core_reset($urandom_range(40, 0));
+                    begin
+                        #($urandom_range(30, 1) * 1.0);
+                        pulse_reg_reset(REG_RESET_NS);
+                    end
+                join
+            endcase
+        end
+    join
+    wait_core_reset_done();
+    wait_reg_reset_done();
+    random_access();
+    random_access();
+
+    // test mode bypass
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #0.1;
+    if (core_reset !== 1'b1 || reg_reset !== 1'b1 || csr_ack !== 1'b0) begin
+        fail("test_mode does not bypass the reset synchronizers");
+    end
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    #0.1;
+    if (core_reset !== 1'b0 || reg_reset !== 1'b0) begin
+        fail("test_mode does not bypass the reset synchronizers");
+    end
+
+    settle_abort();
+    $display("total: %0d completed, %0d dropped by reg_rst_n (%0d performed), %0d accesses served, %0d served on core reset release", completed, aborted, aborted_served, served_total, served_on_release);
+    $display("reg_clk phase %0.3f ns", reg_clk_phase_ns);
+    if (errors == 0) begin
+        $display("BENCH PASS");
+    end else begin
+        $display("BENCH FAIL with %0d errors", errors);
+    end
+    $finish;
+end
+
+// WATCHDOG
+
+initial begin
+    #1_000_000;
+    fail("watchdog");
+    $finish;
+end
+
+endmodule
