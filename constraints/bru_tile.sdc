@@ -1,0 +1,67 @@
+# MODE
+# Sign-off names the mode in SIGNOFF_MODE. Without it the flow is running, with the functional clock and the test
+# controls left free.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+set shift [expr {$mode eq "shift"}]
+
+# CLOCK
+set period [expr {$shift ? 10000 : 938}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# TEST CONTROLS
+if {$mode eq "func"} {
+  # Functional mode holds scan enable and test mode low.
+  set_case_analysis 0 [get_ports {scan_en_in test_mode_in}]
+} elseif {$shift} {
+  # Shift mode holds scan enable and test mode high.
+  set_case_analysis 1 [get_ports {scan_en_in test_mode_in}]
+} else {
+  # The flow leaves the test controls free so that shift paths get hold repair. They change only between shift
+  # and capture, a 10 ns shift period apart, so their paths get ten core cycles.
+  set_multicycle_path -setup 10 -from [get_ports {scan_en_in test_mode_in}]
+  # The hold check of those paths stays at the launch edge.
+  set_multicycle_path -hold 9 -from [get_ports {scan_en_in test_mode_in}]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set link_inputs [get_ports {rst_in fwd_in* ret_in* scan_east_in* scan_west_in*}]
+set link_outputs [get_ports {rst_out fwd_out* ret_out* scan_east_out* scan_west_out*}]
+set test_inputs [get_ports {scan_en_in test_mode_in}]
+set test_outputs [get_ports {scan_en_out test_mode_out}]
+
+if {$shift} {
+  set_input_delay {*}$core -max 4000 [concat $link_inputs $test_inputs]
+  set_input_delay {*}$core -min 0 [concat $link_inputs $test_inputs]
+  set_output_delay {*}$core -max 4000 [concat $link_outputs $test_outputs]
+  set_output_delay {*}$core -min 0 [concat $link_outputs $test_outputs]
+} else {
+  # Each tile registers the forward bus by its west edge and the return bus by its east edge, so the wire across a
+  # tile belongs to the tile that launches it. An input counts 600 ps outside (the neighbour's clock-to-output and
+  # its crossing wire) and an output 350 ps (the channel and the neighbour's pin-to-register path), which leaves
+  # 308 ps from pin to register and 558 ps from register to pin inside, after the 30 ps of uncertainty.
+  set_input_delay {*}$core -max 600 $link_inputs
+  set_input_delay {*}$core -min 0 $link_inputs
+  set_output_delay {*}$core -max 350 $link_outputs
+  set_output_delay {*}$core -min 0 $link_outputs
+
+  # Scan enable and test mode pass through every tile of a row, so each tile keeps a tenth of the period at both ends.
+  set_input_delay {*}$core -max 94 $test_inputs
+  set_input_delay {*}$core -min 0 $test_inputs
+  set_output_delay {*}$core -max 94 $test_outputs
+  set_output_delay {*}$core -min 0 $test_outputs
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

@@ -1,0 +1,109 @@
+# MODE
+# Sign-off names the mode in SIGNOFF_MODE. Without it the flow is running, with the functional clocks and the test
+# controls left free.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+set shift [expr {$mode eq "shift"}]
+
+# CLOCKS
+create_clock -name clk -period [expr {$shift ? 10000 : 938}] [get_ports clk]
+create_clock -name reg_clk -period [expr {$shift ? 10000 : 5000}] [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks {clk reg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
+
+# TEST CONTROLS
+# A tile's view has no logic function, so a held value does not pass its feedthrough to the next tile. Each tile's
+# own test inputs are therefore held as well.
+set test_controls [concat [get_ports {scan_en test_mode}] [get_pins {u_tile_*/scan_en_in u_tile_*/test_mode_in}]]
+if {$mode eq "func"} {
+  # Functional mode holds scan enable and test mode low.
+  set_case_analysis 0 $test_controls
+} elseif {$shift} {
+  # Shift mode holds scan enable and test mode high.
+  set_case_analysis 1 $test_controls
+} else {
+  # The flow leaves the test controls free so that shift paths get hold repair. They change only between shift
+  # and capture, a 10 ns shift period apart, so their paths get ten core cycles.
+  set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+  # The hold check of those paths stays at the launch edge.
+  set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival reg_clk]
+set key_inputs [get_ports {key_valid key_data*}]
+set stream_inputs [get_ports {ct_in_valid ct_in_data* ct_out_ready}]
+set stream_outputs [get_ports {ct_in_ready ct_out_valid ct_out_data*}]
+set csr_inputs [get_ports {csr_req csr_write csr_addr* csr_wdata*}]
+set csr_outputs [get_ports {csr_ack csr_rdata*}]
+set reset_inputs [get_ports {rst_n reg_rst_n}]
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+
+if {$shift} {
+  set_input_delay {*}$core -max 4000 [concat $key_inputs $stream_inputs $test_inputs [get_ports rst_n]]
+  set_input_delay {*}$core -min 0 [concat $key_inputs $stream_inputs $test_inputs [get_ports rst_n]]
+  set_output_delay {*}$core -max 4000 [concat [get_ports key_ready] $stream_outputs [get_ports scan_out*]]
+  set_output_delay {*}$core -min 0 [concat [get_ports key_ready] $stream_outputs [get_ports scan_out*]]
+  set_input_delay {*}$register -max 4000 [concat $csr_inputs [get_ports reg_rst_n]]
+  set_input_delay {*}$register -min 0 [concat $csr_inputs [get_ports reg_rst_n]]
+  set_output_delay {*}$register -max 4000 $csr_outputs
+  set_output_delay {*}$register -min 0 $csr_outputs
+} else {
+  set_input_delay {*}$core -max 470 $key_inputs
+  set_input_delay {*}$core -min 0 $key_inputs
+  set_output_delay {*}$core -max 470 [get_ports key_ready]
+  set_output_delay {*}$core -min 0 [get_ports key_ready]
+
+  set_input_delay {*}$core -max 375 $stream_inputs
+  set_input_delay {*}$core -min 0 $stream_inputs
+  set_output_delay {*}$core -max 375 $stream_outputs
+  set_output_delay {*}$core -min 0 $stream_outputs
+
+  set_input_delay {*}$register -max 2250 $csr_inputs
+  set_input_delay {*}$register -min 0 $csr_inputs
+  set_output_delay {*}$register -max 2250 $csr_outputs
+  set_output_delay {*}$register -min 0 $csr_outputs
+
+  set_input_delay {*}$core -max 470 [concat $test_inputs [get_ports rst_n]]
+  set_input_delay {*}$core -min 0 [concat $test_inputs [get_ports rst_n]]
+  set_output_delay {*}$core -max 470 [get_ports scan_out*]
+  set_output_delay {*}$core -min 0 [get_ports scan_out*]
+  set_input_delay {*}$register -max 470 [get_ports reg_rst_n]
+  set_input_delay {*}$register -min 0 [get_ports reg_rst_n]
+}
+
+# CROSSINGS
+# The register port and the core meet only in the request and acknowledge handshake, whose held data settles
+# before the synchronized request is seen, so the crossing is bounded to one core period instead of being timed
+# between unrelated edges.
+set_max_delay 938 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# The same handshake seen from the core side: acknowledge and read data to the register clock.
+set_max_delay 938 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# A crossing has no hold relation between the two clocks, since the synchronizer takes any arrival.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# The same for the way back.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# RESETS
+# Both resets are asserted asynchronously and released through a two-flop synchronizer, so their paths are bounded
+# to one core period and not timed against a clock edge.
+set_max_delay 938 -ignore_clock_latency -from $reset_inputs
+# An asynchronous assertion has no hold relation to any clock.
+set_false_path -hold -from $reset_inputs
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so they carry twice the derate of the cells.
+set srams [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x34}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams

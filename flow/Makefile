@@ -1,0 +1,1 @@
+include Makefile.inc

@@ -1,0 +1,56 @@
+export DESIGN_NAME = bru_tile
+export DESIGN_NICKNAME = bru_tile
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+
+export VERILOG_FILES = $(RTL_DIR)/bru_tile.v $(sort $(wildcard $(RTL_DIR)/tile_*.v)) $(RTL_DIR)/bru_clock_gate.v
+export VERILOG_INCLUDE_DIRS = $(RTL_DIR)
+export SDC_FILE = $(PROJECT_DIR)/constraints/bru_tile.sdc
+export BRU_SDC_FILE = $(SDC_FILE)
+
+# SYNTHESIS
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 938
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The platform assigns this list after reading this file, so it is forced here. DFFHQx4 is barred because it has
+# no scan twin, which leaves every flop a DFFHQN.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# FLOORPLAN
+# The core is sized on the scan netlist. Taps, port buffers and placement repair then bring it to the
+# specification's 56%, which the floorplan check holds at placement.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 2.56
+export CORE_MARGIN = 1
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+override export MAKE_TRACKS = $(FLOW_DIR)/scripts/make_tracks.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/tile_pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/tile_pins.tcl
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY_LB_ADDON = 0.2
+export SCAN_ENABLE_PORT = scan_en_in
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_setup.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10

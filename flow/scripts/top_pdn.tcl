@@ -1,0 +1,51 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# MESH
+# Each rail has an M9 strap every 25 um, so that a bump grid of 50 um for each rail lands on the straps. The straps
+# over the SRAM field, which draws about twice the power density of the tiles, are twice as wide.
+set field_east 0
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set field_east [expr {max($field_east, [[$inst getBBox] xMax])}]
+  }
+}
+set mesh_pitch 25.0
+set field_straps [expr {int(ceil($field_east / double($dbu) / $mesh_pitch))}]
+set die_straps [expr {int(floor([[$block getDieArea] xMax] / double($dbu) / $mesh_pitch))}]
+
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 3.2 -spacing 1.6 -pitch $mesh_pitch -offset 4.0 -number_of_straps $field_straps
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch \
+  -offset [expr {4.0 + $field_straps * $mesh_pitch}] -number_of_straps [expr {$die_straps - $field_straps}]
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM GRID
+# M5 straps cross the SRAMs' M4 supply stripes and climb to the mesh. M6 stays free over the macros for the bank
+# lanes, the only layer that runs east and west across them.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_256x34} \
+  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.264 -pitch 2.4 -offset 0.6
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8}
+
+# TILE GRID
+# M7 straps over each tile land on its M6 supply pins and reach the mesh. The vias between M6 and M7 keep 45 nm
+# apart, which the deck asks for and pdngen's default arrays do not give.
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells bru_tile -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid tile -layers {M7 M8}

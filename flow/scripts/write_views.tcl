@@ -1,0 +1,32 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set corner [lindex $::env(CORNERS) 0]
+
+# TIMING VIEW
+# One corner a session, since with both loaded the fast view takes the slow clock-to-output. The inputs are driven
+# ideally, because write_timing_model counts the driving cell into every arc.
+set ::clock_tree_built 1
+read_sdc $::env(BRU_SDC_FILE)
+set_drive 0 [all_inputs]
+if {[file exists $::env(RESULTS_DIR)/6_final.spef]} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# ABSTRACT
+# write_abstract_lef states no symmetry, which would make the mirrored north row illegal at the top. Mirroring
+# keeps the direction of every gate, so the tile is declared symmetric in X and Y.
+set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+write_abstract_lef -bloat_occupied_layers $lef
+set file [open $lef]
+set text [read $file]
+close $file
+set file [open $lef w]
+puts -nonewline $file [regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;"]
+close $file

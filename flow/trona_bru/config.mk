@@ -1,0 +1,77 @@
+export DESIGN_NAME = trona_bru
+export DESIGN_NICKNAME = trona_bru
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+TILE_VIEWS = $(WORK_HOME)/results/asap7/bru_tile/base
+
+# The tile is a hardened block here. Synthesis keeps its RTL as a black box for the ports, and the later stages know
+# it by its views alone.
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+export VERILOG_INCLUDE_DIRS = $(RTL_DIR)
+export SYNTH_BLACKBOXES = bru_tile
+export SDC_FILE = $(PROJECT_DIR)/constraints/trona_bru.sdc
+export BRU_SDC_FILE = $(SDC_FILE)
+
+SRAM_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_256x34
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) $(TILE_VIEWS)/bru_tile.lef
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
+
+# SYNTHESIS
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 938
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The platform assigns this list after reading this file, so it is forced here. DFFHQx4 is barred because it has
+# no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# CORNERS
+# The SRAMs have a typical view only, which both corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib) $(TILE_VIEWS)/bru_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib) $(TILE_VIEWS)/bru_tile_fast.lib
+
+# FLOORPLAN
+export DIE_AREA = 0 0 480 300
+export CORE_AREA = 2 2 478 298
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+override export MAKE_TRACKS = $(FLOW_DIR)/scripts/make_tracks.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/top_keepout.tcl
+export MAX_ROUTING_LAYER = M7
+
+# SRAM roles by instance name. The banks are every SRAM that none of these names.
+export SRAM_ACCUMULATOR = u_accumulator_*
+export SRAM_MASK = u_mask*
+export SRAM_TWIDDLE = u_twiddle_*
+export SRAM_KEY = u_key_buffer*
+
+# PLACEMENT
+export PLACE_DENSITY_LB_ADDON = 0.2
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_SYNC_PATTERN = *sync*stage_*
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_setup.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# FINAL REPORT
+# The platform gives M8 and M9 no resistance, which stops the final report with straps there.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/mesh_rc.tcl
