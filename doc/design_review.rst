@@ -24,7 +24,7 @@ yet.
        (r - a) mod 256 by the fold pass from four fixed banks that nothing else uses then. Splitting
        add-back and fold into two passes also lets the inverse result be read once.
      - cycle model with ``--sweep`` (fold pass for all 2,048 masks, same length, no conflict); cycle
-       model steps with masks 0, 1, 255, 256, 300, 1024 and 2047 (3,688 cycles each); bench run
+       model steps with masks 0, 1, 255, 256, 300, 1024 and 2047 (3,692 cycles each); bench run
        ``masks``
    * - R2
      - Eight key products a cycle read all four key macros, so an arriving beat finds no free port
@@ -32,8 +32,9 @@ yet.
      - serious
      - One row at a time runs its multiply-accumulate and reads two beats a cycle. The ring skews the
        macro by slot >> 9 so that a digit pair's beats never share a macro, and an arriving beat that
-       meets a read waits in a four-entry staging queue.
-     - cycle model (staging peak 2 beats); bench runs ``workload`` and ``key_stalls``
+       meets a read waits in an eight-entry staging queue.
+     - cycle model (staging peak 3 beats); SBY proof that the queue never overflows; bench runs
+       ``workload`` and ``key_stalls``
    * - R3
      - Eight products a cycle need 18 bank accesses a cycle on 16 banks.
      - serious

@@ -176,17 +176,20 @@ polynomial p. The order follows the multiply-accumulate, which takes one positio
 the four tiles of a row at a time. The plan, section Arithmetic, defines leaf positions, the scaling
 of a key spectrum and its saturation to 30 bits.
 
-A table load holds the quarter-wave twiddle table in 128 beats. Beat b carries table word 2b in bits
+A table load holds the quarter-wave twiddle table in 128 beats. The unit drops a table load that
+starts while ``STATUS.BUSY`` is set, because the tables are in use. Beat b carries table word 2b in bits
 63:0 and word 2b + 1 in bits 127:64 (the marker and flag bits of beat 0 are outside the table word,
 whose bits 63:62 are 0). Table word w holds T[w] in bits 29:0 and T[512 - w] in bits 61:32, with
 T[w] = floor(2^28 cos(pi w / 1024) + 0.5). A load writes all eight tables. The unit takes a table
 load whenever it is not in a key pass, and sets ``STATUS.TABLE_VALID`` when it ends. A key pass
 must not start before a table load has completed after a core reset.
 
-``key_ready`` falls while room for four more beats remains. A source that sees ``key_ready`` one
-cycle late can therefore send on it, and the unit takes every beat on which ``key_valid`` is high
-while it is out of reset, never refusing one because of an internal conflict. Beats that the unit
-takes while it has not joined a pass are dropped.
+Unlike the other streams, the key stream has no transfer handshake: the unit takes a beat in every
+cycle in which ``key_valid`` is high while it is out of reset, and never refuses one. ``key_ready``
+is flow control. The source may raise ``key_valid`` in cycle t only if ``key_ready`` was high in at
+least one of cycles t - 4 to t - 1, so a source that sees ``key_ready`` one cycle late, or that needs
+up to four cycles to stop, never overruns the unit. Beats that the unit takes while it has not joined
+a pass are dropped.
 
 Joining a pass
 ^^^^^^^^^^^^^^
@@ -229,9 +232,11 @@ A ciphertext is 1,024 accumulator beats followed by ceil(``STEPS`` / 3) mask bea
      - 0
 
 The host computes the initial accumulator (the test polynomial rotated by the ciphertext's body).
-Mask coefficients past ``STEPS`` - 1 in the last beat are ignored. ``ct_in_ready`` is high from
-the end of a core reset until the last beat of a ciphertext has been taken, and again once that
-ciphertext's output has left on the ciphertext-out stream.
+Mask coefficients past ``STEPS`` - 1 in the last beat are ignored. ``STEPS`` must not change between
+the first beat of a ciphertext and the end of its bootstrapping, because it sets both the number of
+mask beats and the length of the key pass. ``ct_in_ready`` is high from
+the end of a core reset until the last beat of a ciphertext has been taken, and rises again within
+16 cycles after that ciphertext's last output beat has left on the ciphertext-out stream.
 
 Ciphertext out
 ^^^^^^^^^^^^^^
@@ -248,13 +253,17 @@ For each step n the unit forms D = X^a[n] ACC - ACC, splits D into six digit pol
 them, multiplies them by the step's key spectra and adds the rounded inverse transform into ACC.
 The reference model fixes every bit of this. A step takes a fixed number of cycles when the key
 stream keeps up, whatever the mask coefficient and the data. ``STATUS.BUSY`` is high from the first
-step until the last ciphertext-out beat has been taken.
+step until the last ciphertext-out beat has been taken. A joined pass that waits for its ciphertext
+shows ``JOINED`` without ``BUSY``. ``JOINED`` falls once the pass's last key beat has been taken.
+``STEP`` and ``STEP_CYCLES`` keep their last values after a bootstrapping. ``STEP_CYCLES`` is
+written at the start of every step from step 1 on, so its first value covers step 0.
 
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses. Reads of an address not listed return 0, and writes to
-it are ignored; both are acknowledged. Fields not listed read 0.
+Registers are 32 bits wide at byte addresses. Reads of an address not listed, or not a multiple of
+4, return 0, and writes to it are ignored. Writes to read-only registers are ignored. All are
+acknowledged. Fields not listed read 0.
 
 .. list-table::
    :header-rows: 1
@@ -300,8 +309,9 @@ it are ignored; both are acknowledged. Fields not listed read 0.
      - ``STEPS``
      - RW
      - 630
-     - Steps in a bootstrapping, bits 9:0. A write of 0 or of more than 630 is ignored. The value is
-       taken at each key-pass marker. Every unit on one key stream must hold the same value.
+     - Steps in a bootstrapping, bits 9:0. A write whose bits 9:0 are 0 or more than 630 is ignored,
+       and bits 31:10 of a write are ignored. The value is taken at each key-pass marker. Every unit
+       on one key stream must hold the same value.
    * - 0x0020
      - ``TABLE_INDEX``
      - RW
@@ -358,7 +368,7 @@ tile, and the handshake synchronizers.
      - 16 ``clk`` cycles
      - the sequencer, the key buffer and its pass state, the ciphertext ports and the loaded
        ciphertext, every tile pipeline, ``CONTROL``, ``STEPS``, ``STATUS``, ``STEP``,
-       ``STEP_CYCLES``, ``DONE_COUNT``, ``TABLE_INDEX``
+       ``STEP_CYCLES``, ``DONE_COUNT``, ``TABLE_INDEX``, ``TABLE_DATA_HI``
      - SRAM contents (the twiddle tables among them, though ``TABLE_VALID`` is cleared)
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles

@@ -379,8 +379,9 @@ The ring holds 1,024 beats. Beat n of a pass (counted from its marker) lives at 
 macro (slot + (slot >> 9)) & 3 at row slot >> 2. The skew by slot >> 9 puts the two digits of a
 multiply-accumulate pair, 512 beats apart, into different macros. A row in its multiply-accumulate
 reads two beats a cycle, and an arriving beat is written in the cycle after it arrives unless one of
-those reads takes its macro, in which case it waits in a four-entry staging queue. The cycle model saw
-at most two beats waiting. ``key_ready`` is high while the slots of the next five beats are free.
+those reads takes its macro, in which case it waits in an eight-entry staging queue. The cycle model saw
+at most three beats waiting. ``key_ready`` is high while the slots of the next five beats are free and
+five staging entries are empty.
 
 Step schedule
 -------------
@@ -388,7 +389,7 @@ Step schedule
 A step has three phases: the decomposer's add-back and fold passes, then the two row programs, which
 run side by side.
 
-* Add-back pass, 256 cycles. For r in the order 0, 128, 1, 129 and so on, the decomposer reads the four
+* Add-back pass, 256 cycles (copy writes 6 cycles after each read). For r in the order 0, 128, 1, 129 and so on, the decomposer reads the four
   accumulator macros at r and the add-back inputs of both halves, does the last inverse stage, rounds
   by 2^F, adds into ACC and writes the new coefficients into both copies. Step 0 adds nothing.
 * Fold pass, 256 cycles. It reads copy 0 at r and copy 1 at (r - a) mod 256, rotates, subtracts,
@@ -452,9 +453,9 @@ late. Its figures (``python3 model/cycle_model.py --masks 0,1,255,256,300,1024,2
    * - Figure
      - Value
    * - Step
-     - 3,688 cycles for every mask (3,687 for the first step of a pass)
+     - 3,692 cycles for every mask
    * - Decomposer passes
-     - 526 cycles (two passes of 256 and their pipelines)
+     - 527 cycles (two passes of 256 and their pipelines)
    * - Row work, each row
      - 96 forward rounds, 96 windows, 32 inverse rounds: 2,816 cycles
    * - Key port
@@ -464,12 +465,12 @@ late. Its figures (``python3 model/cycle_model.py --masks 0,1,255,256,300,1024,2
    * - Bank accesses a step
      - 13,312 reads and 14,336 writes on 16 banks
    * - Key staging
-     - at most 2 beats
+     - at most 3 beats
    * - Margin to the goal of 3,800
-     - 112 cycles (2.9%)
+     - 108 cycles (2.8%)
 
 The first forward stage and the last inverse stage run in the decomposer, so the tiles do 22,528
-products a step instead of 24,576. The rest of the step, 346 cycles beyond the decomposer passes and
+products a step instead of 24,576. The rest of the step, 349 cycles beyond the decomposer passes and
 the row work, is pipeline fill, the gaps before and after each row's windows, and the wait for the
 second row's windows. A ciphertext adds a closing add-back and copy-back, about 540 cycles.
 
@@ -586,7 +587,7 @@ Tile behaviour
 For a slot in the tile's forward register in cycle T:
 
 * op 1 butterflies the word's two values (low value a) with the coefficient and writes out0 and out1
-  into entry0 and entry1 of the set. The entries can be read from cycle T + 6 and keep their old
+  into entry0 and entry1 of the set. The entries can be read from cycle T + 7 and keep their old
   value for every read before.
 * op 2 reads entry0 and entry1 in cycle T, butterflies them and writes the results back in place.
 * op 3 multiplies the selected digit value by the key value, rounds the product by 2^-16 and adds it

@@ -9,16 +9,19 @@ sys.path.insert(0, __file__.rsplit("/", 1)[0])
 import trona_model as M  # noqa: E402
 
 # TIMING (cycles)
-READ_LEAD = 3          # SRAM access cycle to feeder slot register
-WRITE_LAG = 11         # feeder slot register to SRAM write, plus 2 a row position
+READ_LEAD = 2          # SRAM access cycle to feeder slot register
+WRITE_LAG = 10         # feeder slot register to SRAM write, plus 2 a row position
 EMIT_LAG = 8           # tile slot cycle to the tile's emit register
-RESULT_LAG = 6         # tile slot cycle to the cycle in which a result can be read
+RESULT_LAG = 7         # tile slot cycle to the cycle in which a result can be read
 ROUND = 16
 SETS = 3
-DEC_LAT1 = 5           # add-back pass: read cycle to copy write
+DEC_LAT1 = 6           # add-back pass: read cycle to copy write
 DEC_LAT2 = 6           # fold pass: read cycle to first digit write
 RING = 1024
+KEY_WRITE_SEEN = 1     # the sequencer sees the written count of the cycle before
+KEY_FREE_SEEN = 2      # a ring read shows as room two cycles later
 READY_ROOM = 5
+STAGING = 8            # staging entries of the key buffer
 STEP_BEATS = 3072
 MAC_HANDOVER = 12      # from one row's last MAC window to the other row's first
 DECIDE_LEAD = 20       # the sequencer fixes a round or window this many cycles ahead
@@ -222,6 +225,7 @@ class Banks:
 class Ring:
     def __init__(self):
         self.data = {}
+        self.freed = {}
         self.used = defaultdict(set)
 
     def read(self, cycle, number):
@@ -233,6 +237,7 @@ class Ring:
         if entry is None or entry[0] != number or entry[2] > cycle:
             raise Conflict(f"cycle {cycle}: key beat {number} not in the ring ({entry and entry[0]})")
         self.data[(macro, row)] = None
+        self.freed[(macro, row)] = cycle
         return entry[1]
 
 
@@ -465,6 +470,7 @@ class Unit:
         self.staging_peak = 0
         self.received = 0
         self.written = 0
+        self.written_seen = []
         self.freed = 0
         self.ready_seen = True
         self.stall_cycles = 0
@@ -486,14 +492,17 @@ class Unit:
     # key stream, one cycle
     def key_cycle(self, c):
         if self.received < self.total_beats and self.ready_seen:
-            self.staging.append(self.received)
+            self.staging.append((self.received, c))
             self.received += 1
-        self.ready_seen = all(self.ring.data.get(ring_place(n)) is None and n not in self.staging
+        waiting = {number for number, _ in self.staging}
+        self.ready_seen = len(self.staging) <= STAGING - READY_ROOM and all(self.ring.data.get(ring_place(n)) is None
+                              and self.ring.freed.get(ring_place(n), -1) <= c - KEY_FREE_SEEN
+                              and n not in waiting
                               for n in range(self.received, self.received + READY_ROOM))
         if not self.ready_seen:
             self.stall_cycles += 1
-        if self.staging:
-            number = self.staging[0]
+        if self.staging and self.staging[0][1] < c:
+            number = self.staging[0][0]
             macro, row = ring_place(number)
             if macro not in self.ring.used[c]:
                 self.ring.used[c].add(macro)
@@ -506,6 +515,7 @@ class Unit:
                 self.ring.data[(macro, row)] = (number, self.beat_value(step, d, half, beat_position(j)), c)
                 self.staging.pop(0)
                 self.written += 1
+        self.written_seen.append(self.written)
         self.staging_peak = max(self.staging_peak, len(self.staging))
 
     def beat_value(self, step, d, half, position):
@@ -688,7 +698,8 @@ class Unit:
                                 break
                             t0 = max(t0, self.mac_release)
                         needed = beat_number(step, 2 * pair + 1, row, 0) + 8 * window + 8
-                        if self.written < needed or t0 - DECIDE_LEAD > c:
+                        seen = self.written_seen[c - KEY_WRITE_SEEN] if c >= KEY_WRITE_SEEN else 0
+                        if seen < needed or t0 - DECIDE_LEAD > c:
                             break
                         if window == 0:
                             self.mac_owner = row
