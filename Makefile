@@ -1,0 +1,96 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+JOBS ?= 4
+OUT := build/signoff-only
+
+$(shell mkdir -p build/unit)
+
+.PHONY: unit-tile unit-key-buffer unit-decomposer unit-ciphertext unit-register-port xcheck
+.PHONY: test ci model-check vectors bench-top bench-tile unit-benches tile-place early-tile \
+	top-synth early-top floorplan-check signoff views clean
+
+# CI
+test: ci
+
+ci: model-check bench-top bench-tile tile-place early-tile top-synth early-top
+
+# MODELS
+model-check:
+	$(PYTHON) model/trona_model.py --selftest
+	$(PYTHON) model/cycle_model.py --steps 1
+
+vectors:
+	$(PYTHON) tests/cases/gen_cases.py
+
+# UNIT BENCHES
+VERILATE = verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Irtl
+UNIT = build/unit
+
+unit-benches: unit-tile unit-key-buffer unit-decomposer unit-ciphertext unit-register-port
+
+unit-tile:
+	$(VERILATE) --top-module bru_tile_tb -Mdir $(UNIT)/tile tb/tile/bru_tile_tb.sv rtl/bru_tile.v rtl/tile_*.v \
+		rtl/bru_clock_gate.v tb/models/icg_cell.v > $(UNIT)-tile.log
+	$(UNIT)/tile/Vbru_tile_tb | tee -a $(UNIT)-tile.log | grep -q "BENCH PASS"
+
+unit-key-buffer:
+	$(VERILATE) --top-module bru_key_buffer_tb -Mdir $(UNIT)/key_buffer tb/key_buffer/bru_key_buffer_tb.sv \
+		rtl/bru_key_buffer.v rtl/key_*.v rtl/bru_clock_gate.v rtl/bru_sram_256x128.v rtl/bru_sram_256x64.v \
+		rtl/models/fakeram_256x128.v rtl/models/fakeram_256x64.v tb/models/icg_cell.v > $(UNIT)-key-buffer.log
+	for run in "+test=basic" "+test=stress +seed=1" "+test=stress +seed=2" "+test=resets +seed=1" \
+		"+test=resets +seed=2" "+test=model" "+test=pause"; do \
+		$(UNIT)/key_buffer/Vbru_key_buffer_tb $$run | tee -a $(UNIT)-key-buffer.log | grep -q "BENCH PASS" || exit 1; \
+	done
+
+unit-decomposer:
+	$(VERILATE) --top-module bru_decomposer_tb -Mdir $(UNIT)/decomposer tb/decomposer/bru_decomposer_tb.sv \
+		rtl/bru_decomposer.v rtl/decomposer_*.v rtl/bru_clock_gate.v rtl/bru_sram_256x128.v rtl/bru_sram_256x64.v \
+		rtl/models/fakeram_256x128.v rtl/models/fakeram_256x64.v tb/models/icg_cell.v > $(UNIT)-decomposer.log
+	$(UNIT)/decomposer/Vbru_decomposer_tb | tee -a $(UNIT)-decomposer.log | grep -q "BENCH PASS"
+
+unit-ciphertext:
+	$(VERILATE) --top-module bru_ciphertext_port_tb -Mdir $(UNIT)/ciphertext tb/decomposer/bru_ciphertext_port_tb.sv \
+		rtl/bru_ciphertext_port.v rtl/bru_clock_gate.v rtl/bru_sram_256x64.v rtl/bru_sram_256x34.v \
+		rtl/models/fakeram_256x64.v rtl/models/fakeram7_256x34.v tb/models/icg_cell.v > $(UNIT)-ciphertext.log
+	$(UNIT)/ciphertext/Vbru_ciphertext_port_tb | tee -a $(UNIT)-ciphertext.log | grep -q "BENCH PASS"
+
+unit-register-port:
+	$(VERILATE) --top-module bru_register_port_tb -Mdir $(UNIT)/register_port --x-assign unique --x-initial unique \
+		rtl/bru_sync.v rtl/bru_reset_sync.v rtl/bru_register_port.v tb/units/bru_register_port_tb.sv > $(UNIT)-register-port.log
+	for seed in 1 2 3 4; do \
+		$(UNIT)/register_port/Vbru_register_port_tb +verilator+seed+$$seed +verilator+rand+reset+2 \
+			| tee -a $(UNIT)-register-port.log | grep -q "BENCH PASS" || exit 1; \
+	done
+
+# FOUR-STATE RESET CHECK
+xcheck:
+	mkdir -p build/xcheck
+	iverilog -g2012 -o build/xcheck/xcheck.vvp -Irtl -s reset_xcheck_tb tb/xcheck/reset_xcheck_tb.v \
+		tb/models/icg_cell.v rtl/models/*.v rtl/*.v
+	vvp -n build/xcheck/xcheck.vvp | tee build/xcheck/xcheck.log | grep -q "XCHECK PASS"
+
+# SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
+bench-top:
+	$(SIGNOFF) run signoff/trona_bru.toml -j $(JOBS) --only lock,design,bench --out $(OUT)/trona_bru
+
+bench-tile:
+	$(SIGNOFF) run signoff/bru_tile.toml -j $(JOBS) --only lock,design,bench --out $(OUT)/bru_tile
+
+# FLOW
+tile-place:
+	$(MAKE) -C flow tile-place FLOW_THREADS=$(JOBS)
+
+early-tile: tile-place
+	$(SIGNOFF) run signoff/bru_tile.toml -j $(JOBS) --early build/flow/results/asap7/bru_tile/base/3_place.odb \
+		--out build/signoff/bru_tile.early
+
+top-synth:
+	$(MAKE) -C flow top-synth FLOW_THREADS=$(JOBS)
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/trona_bru.toml -j $(JOBS) --early build/flow/results/asap7/trona_bru/base/1_2_yosys.v \
+		--out build/signoff/trona_bru.early
+
+clean:
+	rm -rf build/signoff-only build/signoff
