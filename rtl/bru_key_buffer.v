@@ -4,7 +4,9 @@ module bru_key_buffer (
     input reset,
     input test_enable,
     input key_valid,
-    input [127:0] key_data,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input [127:0] key_data,       // bits 126 and 62 are spare
+    /* verilator lint_on UNUSEDSIGNAL */
     output key_ready,
     input pass_join,
     input [9:0] steps,
@@ -12,8 +14,11 @@ module bru_key_buffer (
     output pass_start,
     output [20:0] beats_written,
     input [1:0] read_valid,
-    input [41:0] read_beat,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input [41:0] read_beat,       // only the ring slot of each beat number is used
+    /* verilator lint_on UNUSEDSIGNAL */
     output [255:0] read_data,
+    input tables_in_use,
     output table_valid,
     output table_enable,
     output table_write,
@@ -32,6 +37,7 @@ reg arrived;
 reg arrived_marker;
 reg arrived_table;
 reg arrived_join;
+reg arrived_in_use;
 reg [10:0] arrived_last_lap;      // 3 * steps - 1, the last 1,024-beat lap of a pass
 
 always @(posedge clk) begin
@@ -46,6 +52,7 @@ always @(posedge clk) begin
     arrived_marker <= key_data[63];
     arrived_table <= key_data[127];
     arrived_join <= pass_join;
+    arrived_in_use <= tables_in_use;
     arrived_last_lap <= {steps, 1'b0} + {1'b0, steps} - 11'd1;
 end
 
@@ -63,7 +70,8 @@ reg [6:0] table_beats;
 wire between = ~taking_pass & ~taking_table;
 wire marker = arrived & arrived_marker & between;
 wire pass_marker = marker & ~arrived_table;
-wire table_marker = marker & arrived_table;
+// A table load that starts while the tables are in use is dropped like junk.
+wire table_marker = marker & arrived_table & ~arrived_in_use;
 wire join_marker = pass_marker & arrived_join;
 wire pass_beat = arrived & taking_pass;
 wire table_beat = arrived & taking_table;
@@ -291,7 +299,9 @@ key_window_free u_following_window (
     .free(following_free)
 );
 
+/* verilator lint_off UNUSEDSIGNAL */
 wire [15:0] free_run = {following_free, receive_free} >> received[2:0];
+/* verilator lint_on UNUSEDSIGNAL */
 wire [7:0] ahead_free_next = free_run[7:0];
 reg [7:0] ahead_free;
 reg ahead_moved;                  // received has moved on by one since
@@ -348,8 +358,6 @@ assign key_ready = ready & ~reset;
 // RING WRITE
 
 reg [9:0] write_slot;
-reg wrote;
-reg wrote_last;
 reg [20:0] written;
 reg pass_live;
 reg pass_started;
@@ -382,27 +390,17 @@ always @(posedge clk) begin
     end
 end
 
-// The pass outputs follow the writes a cycle later, which keeps the 21-bit count off the late
-// ring_write.
-always @(posedge clk) begin
-    if (reset) begin
-        wrote <= 1'b0;
-    end else begin
-        wrote <= ring_write;
-    end
-end
-
-always @(posedge clk) begin
-    wrote_last <= head_last;
-end
+// The count moves in the cycle after the write, when the sequencer can see the beat. Its
+// increment is formed ahead, so the late ring_write only selects it.
+(* keep *) wire [20:0] written_next = pass_live ? written + 21'd1 : 21'd1;
 
 always @(posedge clk) begin
     if (reset) begin
         written <= 21'd0;
         pass_live <= 1'b0;
-    end else if (wrote) begin
-        written <= pass_live ? written + 21'd1 : 21'd1;
-        pass_live <= ~wrote_last;
+    end else if (ring_write) begin
+        written <= written_next;
+        pass_live <= ~head_last;
     end
 end
 
@@ -410,7 +408,7 @@ always @(posedge clk) begin
     if (reset) begin
         pass_started <= 1'b0;
     end else begin
-        pass_started <= wrote & ~pass_live;
+        pass_started <= ring_write & ~pass_live;
     end
 end
 

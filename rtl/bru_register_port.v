@@ -10,6 +10,7 @@ module bru_register_port (
     output [31:0] csr_rdata,
     input clk,
     input core_reset,
+    input access_wait,
     output access_valid,
     output access_write,
     output [15:0] access_addr,
@@ -26,7 +27,7 @@ wire acknowledge_synced;
 wire accept;
 wire complete;
 
-// Held request and read data cross between the clocks without synchronizers. The request is qualified by request_synced and the read data by acknowledge_synced.
+// Held request and read data cross between the clocks without synchronizers. The held request is used only while request_synced is high, and it holds from the accept until csr_req falls, which the core sees before any new accept. The read data is qualified by acknowledge_synced.
 reg held_write;
 reg [15:0] held_addr;
 reg [31:0] held_wdata;
@@ -105,6 +106,9 @@ bru_sync #(
 
 reg access_served;
 
+// An access stays pending while access_wait is high, and it is performed and acknowledged in the first cycle without it.
+wire access_done = access_valid & ~access_wait;
+
 assign access_valid = request_synced & ~access_served & ~core_reset;
 assign access_write = held_write;
 assign access_addr = held_addr;
@@ -115,7 +119,7 @@ assign access_wdata = held_wdata;
 always @(posedge clk) begin
     if (~request_synced) begin
         access_served <= 1'b0;
-    end else if (access_valid | (core_reset & register_reset_synced)) begin
+    end else if (access_done | (core_reset & register_reset_synced)) begin
         access_served <= 1'b1;
     end
 end
@@ -124,12 +128,12 @@ always @(posedge clk) begin
     if (core_reset) begin
         acknowledge_level <= 1'b0;
     end else begin
-        acknowledge_level <= request_synced;
+        acknowledge_level <= request_synced & (access_served | access_done);
     end
 end
 
 always @(posedge clk) begin
-    if (access_valid) begin
+    if (access_done) begin
         held_rdata <= access_rdata;
     end
 end

@@ -1,0 +1,31 @@
+// Upper halves of the key beats read for one tile position, kept two slots for the ops of value 1.
+module feeder_key_hold (
+  input  wire        clk,
+  input  wire        reset,
+  input  wire        test_enable,
+  input  wire        shift,                    // a MAC op of this position is in its data cycle
+  input  wire [59:0] upper,                    // bits 123:64 of the key port's read data
+  output wire [59:0] held
+);
+
+  // Only one row multiplies at a time, so the two rows' tiles of one position share the hold.
+  wire hold_clk;
+
+  bru_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (shift | reset),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  reg [59:0] first;
+  reg [59:0] second;
+
+  always @(posedge hold_clk) begin
+    first  <= upper;
+    second <= first;
+  end
+
+  assign held = second;
+
+endmodule
