@@ -9,13 +9,13 @@ localparam int DEPTH = 8;                   // staging entries of the design
 localparam int RESET_CYCLES = 16;           // minimum length of the core reset
 
 // Cycle model of the step schedule: MAC windows of one digit pair start 1,060, 1,840 and 2,636
-// cycles into a 3,688-cycle step, row 1 takes over 12 cycles after row 0's last window, and the
+// cycles into a 3,686-cycle step, row 1 takes over 12 cycles after row 0's last window, and the
 // sequencer fixes a window 20 cycles ahead. A window's key read for op i of tile q is driven
-// 3 + 2q - i cycles before the window start.
-localparam int STEP_CYCLES = 3688;
+// 2 + 2q - i cycles before the window start.
+localparam int STEP_CYCLES = 3686;
 localparam int ROW_HANDOVER = 12;
 localparam int DECIDE_LEAD = 20;
-localparam int READ_LEAD = 3;
+localparam int READ_LEAD = 2;
 
 localparam int SCHEDULE = 64;               // cycles of read schedule held ahead
 localparam int MOST_ITEMS = 64;
@@ -54,6 +54,7 @@ logic key_valid = 1'b0;
 logic [127:0] key_data = '0;
 wire key_ready;
 logic pass_join = 1'b0;
+logic tables_in_use = 1'b0;
 logic [9:0] steps = 10'd1;
 wire pass_active;
 wire pass_start;
@@ -75,6 +76,7 @@ bru_key_buffer dut (
     .key_data(key_data),
     .key_ready(key_ready),
     .pass_join(pass_join),
+    .tables_in_use(tables_in_use),
     .steps(steps),
     .pass_active(pass_active),
     .pass_start(pass_start),
@@ -168,10 +170,10 @@ function automatic logic [127:0] ring_expected(input int unsigned tag, input int
     return value;
 endfunction
 
-function automatic logic [127:0] table_beat_bits(input int unsigned tag, input int unsigned index);
+function automatic logic [127:0] table_beat_bits(input int unsigned tag, input int unsigned index, input bit refused);
     logic [127:0] value;
     value = noise(tag, index);
-    if (index == 0 || !marker_noise) begin
+    if (index == 0 || !marker_noise || refused) begin
         value[63] = index == 0;
         value[127] = index == 0;
     end
@@ -200,6 +202,9 @@ int item_length [MOST_ITEMS];
 int item_mode [MOST_ITEMS];
 int item_rate [MOST_ITEMS];
 
+// For a table load, the join flag of an item means that the tables are in use at its marker, so
+// the unit must drop the load.
+
 task automatic add_item(input int kind, input int length_or_steps, input bit join_bit, input int mode, input int rate);
     if (item_count == MOST_ITEMS) begin
         $fatal(1, "too many stream items");
@@ -220,6 +225,7 @@ bit next_valid = 1'b0;
 logic [127:0] next_data = '0;
 int next_tag = 0;
 bit next_join = 1'b0;
+bit next_in_use = 1'b0;
 logic [9:0] next_steps = 10'd1;
 logic [1:0] next_read_valid = 2'b00;
 logic [41:0] next_read_beat = '0;
@@ -319,6 +325,7 @@ int passes_joined = 0;
 int passes_dropped = 0;
 int passes_completed = 0;
 int tables_completed = 0;
+int tables_refused = 0;
 int resets_seen = 0;
 int resets_in_item = 0;
 int resets_with_staging = 0;
@@ -734,6 +741,8 @@ always @(posedge clk) begin : monitor
                 mirror_dropping = 1'b1;
                 passes_dropped++;
             end
+        end else if (beat[63] && beat[127] && tables_in_use) begin
+            tables_refused++;
         end else if (beat[63] && beat[127]) begin
             mirror_table = 1'b1;
             mirror_table_beats = 1;
@@ -767,6 +776,7 @@ task automatic plan_source();
     int mode;
     send = 1'b0;
     next_join = draw(2) == 1;
+    next_in_use = draw(2) == 1;
     next_steps = 10'(1 + draw(630));
     if (source_item < item_count && cycle + 1 >= source_from) begin
         mode = item_mode[source_item];
@@ -798,7 +808,12 @@ task automatic plan_source();
                     next_steps = 10'(item_steps[source_item]);
                 end
             end
-            ITEM_TABLE: next_data = table_beat_bits(item_tag[source_item], source_index);
+            ITEM_TABLE: begin
+                next_data = table_beat_bits(item_tag[source_item], source_index, item_join[source_item]);
+                if (source_index == 0) begin
+                    next_in_use = item_join[source_item];
+                end
+            end
             default: next_data = junk_bits(item_tag[source_item], source_index);
         endcase
         next_valid = 1'b1;
@@ -844,6 +859,7 @@ always @(negedge clk) begin
     key_data <= next_data;
     key_tag <= next_tag;
     pass_join <= next_join;
+    tables_in_use <= next_in_use;
     steps <= next_steps;
     read_valid <= next_read_valid;
     read_beat <= next_read_beat;
@@ -926,7 +942,7 @@ task automatic scenario_stress();
     for (int item = 0; item < 12; item++) begin
         int length;
         if (chance(20)) begin
-            add_random_item(ITEM_TABLE, 0, 0);
+            add_random_item(ITEM_TABLE, 0, 30);
         end
         if (chance(20)) begin
             length = 1 + draw(30);
@@ -1010,6 +1026,29 @@ task automatic scenario_pause();
     wait_idle(100000);
 endtask
 
+// Table loads that start while the tables are in use are dropped, each between accepted loads and
+// passes, back to back with them and at every source mode.
+task automatic scenario_refuse();
+    hold_reset(RESET_CYCLES);
+    marker_noise = 1'b1;
+    reader_mode = READER_MODEL;
+    reader_gap_limit = 0;
+    add_item(ITEM_TABLE, 0, 1'b1, SOURCE_FULL, 100);
+    add_item(ITEM_TABLE, 0, 1'b0, SOURCE_FULL, 100);
+    add_item(ITEM_TABLE, 0, 1'b1, SOURCE_SLACK, 100);
+    add_item(ITEM_JUNK, 10, 1'b0, SOURCE_GAPS, 80);
+    add_item(ITEM_TABLE, 0, 1'b1, SOURCE_GAPS, 70);
+    add_item(ITEM_PASS, 1, 1'b1, SOURCE_SLACK, 100);
+    add_item(ITEM_TABLE, 0, 1'b1, SOURCE_FULL, 100);
+    add_item(ITEM_TABLE, 0, 1'b0, SOURCE_SLACK, 100);
+    add_item(ITEM_PASS, 1, 1'b1, SOURCE_FULL, 100);
+    wait_stream();
+    wait_idle(100000);
+    if (tables_refused != 4 || tables_completed != 2) begin
+        fail($sformatf("%0d table loads dropped and %0d completed, expected 4 and 2", tables_refused, tables_completed));
+    end
+endtask
+
 string test_name = "basic";
 int seed = 1;
 
@@ -1031,13 +1070,15 @@ initial begin
         scenario_model();
     end else if (test_name == "pause") begin
         scenario_pause();
+    end else if (test_name == "refuse") begin
+        scenario_refuse();
     end else begin
         $fatal(1, "unknown test %s", test_name);
     end
     if (resets_seen == 1 && reads_checked != ring_written) begin
         fail($sformatf("%0d beats written but %0d read", ring_written, reads_checked));
     end
-    $display("passes joined %0d, dropped %0d, written out %0d, tables %0d, resets %0d", passes_joined, passes_dropped, passes_completed, tables_completed, resets_seen);
+    $display("passes joined %0d, dropped %0d, written out %0d, tables %0d, tables dropped %0d, resets %0d", passes_joined, passes_dropped, passes_completed, tables_completed, tables_refused, resets_seen);
     $display("reads checked %0d, table words checked %0d, occupancy checks %0d", reads_checked, table_words_checked, free_checks);
     $display("staging peak %0d of %0d, cycles held by the staging rule %0d", staging_peak, DEPTH, queue_limited_cycles);
     $display("away from table loads: staging peak %0d, cycles held by the staging rule %0d", ring_staging_peak, ring_limited_cycles);

@@ -6,6 +6,7 @@ module staging_proof (
     input key_valid,
     input [127:0] key_data,
     input pass_join,
+    input tables_in_use,
     input [9:0] steps,
     input [1:0] read_valid,
     input [41:0] read_beat
@@ -31,6 +32,7 @@ bru_key_buffer dut (
     .key_data(key_data),
     .key_ready(key_ready),
     .pass_join(pass_join),
+    .tables_in_use(tables_in_use),
     .steps(steps),
     .pass_active(pass_active),
     .pass_start(pass_start),

@@ -47,6 +47,7 @@ wire [31:0] csr_rdata;
 wire core_reset;
 wire reg_reset;
 wire access_valid;
+wire access_wait;
 wire access_write;
 wire [15:0] access_addr;
 wire [31:0] access_wdata;
@@ -77,6 +78,7 @@ bru_register_port dut (
     .csr_rdata(csr_rdata),
     .clk(clk),
     .core_reset(core_reset),
+    .access_wait(access_wait),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_addr(access_addr),
@@ -88,9 +90,13 @@ bru_register_port dut (
 
 // Registers at 0x0000 to 0x003C. Other addresses read 0 and ignore writes.
 // 0x003C reads a count of clk cycles, so read data that is taken late differs from the data of the access.
+// A read of 0x0038 or 0x003C holds access_wait high for wait_target cycles of access_valid, as the
+// register file does for a table word that is still being fetched.
 logic [31:0] registers [0:15];
 logic [31:0] shadow [0:15];
 logic [31:0] cycle_count = 32'd0;
+int wait_target = 0;
+int wait_count = 0;
 
 function automatic bit is_listed(input logic [15:0] addr);
     return (addr & 16'hffc3) == 16'd0;
@@ -100,12 +106,20 @@ function automatic bit is_counter(input logic [15:0] addr);
     return is_listed(addr) && (addr[5:2] == 4'd15);
 endfunction
 
+function automatic bit is_waiting(input logic [15:0] addr);
+    return is_listed(addr) && (addr[5:3] == 3'd7);
+endfunction
+
+assign access_wait = access_valid && !access_write && is_waiting(access_addr) && wait_count < wait_target;
 assign access_rdata = is_counter(access_addr) ? cycle_count : is_listed(access_addr) ? registers[access_addr[5:2]] : 32'd0;
 
 always @(posedge clk) begin
     cycle_count <= cycle_count + 32'd1;
-    if (access_valid && access_write && is_listed(access_addr) && !is_counter(access_addr)) begin
+    if (access_valid && !access_wait && access_write && is_listed(access_addr) && !is_counter(access_addr)) begin
         registers[access_addr[5:2]] <= access_wdata;
+    end
+    if (access_wait) begin
+        wait_count <= wait_count + 1;
     end
 end
 
@@ -140,7 +154,11 @@ int served_on_release = 0;
 // CORE-SIDE MONITOR
 
 bit access_valid_last = 1'b0;
+bit access_wait_last = 1'b0;
 bit core_reset_last = 1'b1;
+logic [3:0] request_steady = 4'b0000;  // csr_req high and reg_reset low in the last clk cycles
+int waits_seen = 0;
+int wait_cycles_seen = 0;
 
 always @(posedge clk) begin
     if (checking && (^access_valid === 1'bx)) begin
@@ -149,12 +167,21 @@ always @(posedge clk) begin
     if (checking && access_valid && (^{access_write, access_addr, access_wdata} === 1'bx)) begin
         fail("access unknown");
     end
-    if (checking && access_valid) begin
+    if (checking && access_valid && access_wait) begin
+        wait_cycles_seen++;
+        if (!access_valid_last || !access_wait_last) begin
+            waits_seen++;
+        end
+    end
+    if (checking && access_valid_last && access_wait_last && !access_valid && !core_reset && &request_steady) begin
+        fail("waiting access dropped");
+    end
+    if (checking && access_valid && !access_wait) begin
         served_total++;
         if (core_reset) begin
             fail("access presented while the core is in reset");
         end
-        if (access_valid_last) begin
+        if (access_valid_last && !access_wait_last) begin
             fail("access_valid high for two cycles");
         end
         if (!requested) begin
@@ -168,6 +195,9 @@ always @(posedge clk) begin
             fail("request served twice");
         end
     end
+    if (checking && access_valid && core_reset) begin
+        fail("access presented while the core is in reset");
+    end
     if (checking && expect_service_on_release && core_reset_last && !core_reset) begin
         if (!access_valid) begin
             fail("pending request not served in the first cycle after the core reset");
@@ -176,7 +206,9 @@ always @(posedge clk) begin
         expect_service_on_release = 1'b0;
     end
     access_valid_last <= access_valid;
+    access_wait_last <= access_wait;
     core_reset_last <= core_reset;
+    request_steady <= {request_steady[2:0], csr_req && !reg_reset};
 end
 
 // REGISTER-SIDE MONITOR
@@ -256,6 +288,8 @@ task automatic host_access(input bit write, input logic [15:0] addr, input logic
     settle_abort();
 
     // request
+    wait_target = $urandom_range(3, 0) == 0 ? 0 : $urandom_range(40, 1);
+    wait_count = 0;
     current_write = write;
     current_addr = addr;
     current_wdata = wdata;
@@ -463,6 +497,33 @@ initial begin
     if (served_on_release != 16) begin
         fail("not every request waiting through a core reset was checked");
     end
+
+    // reads that wait, alone, across a core reset and across a register-port reset
+    for (int i = 0; i < 40; i++) begin
+        host_access(1'b0, 16'h003C, 32'd0);
+        host_access(1'b0, 16'h0038, 32'd0);
+        idle_cycles($urandom_range(2, 0));
+    end
+    for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
+        fork
+            host_access(1'b0, 16'h003C, 32'd0);
+            begin
+                wait (csr_req);
+                repeat (offset) @(posedge clk);
+                #($urandom_range(900, 1) * 0.001);
+                if (offset % 2 == 0) begin
+                    pulse_core_reset(0.0);
+                end else begin
+                    pulse_reg_reset(REG_RESET_NS);
+                    @(negedge reg_reset);
+                end
+            end
+        join
+        wait_core_reset_done();
+        host_access(1'b0, 16'h0038, 32'd0);
+        random_access();
+    end
+    $display("waits: %0d waiting accesses, %0d cycles of access_wait", waits_seen, wait_cycles_seen);
 
     // a request that waits through a core reset and is then dropped by reg_rst_n is not performed, even when the core reset ends first
     late_abort = 1'b1;
