@@ -14,8 +14,9 @@ export BRU_SDC_FILE = $(SDC_FILE)
 # SYNTHESIS
 export CORNER = WC
 export ABC_CLOCK_PERIOD_IN_PS = 938
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Flat synthesis lets the multiplier's constant Booth bits fold across the compressor modules: 36,362
+# cells against 46,711 kept hierarchical, with placed slack about the same.
+export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ASAP7_USE_VT = LVT RVT SLVT
