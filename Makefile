@@ -92,5 +92,11 @@ early-top: top-synth
 	$(SIGNOFF) run signoff/trona_bru.toml -j $(JOBS) --early build/flow/results/asap7/trona_bru/base/1_2_yosys.v \
 		--out build/signoff/trona_bru.early
 
+# PICTURES
+picture-tile:
+	PICTURE_ODB=build/flow/results/asap7/bru_tile/base/3_place.odb PICTURE_DUMP=build/bru_tile_placed.dump \
+		openroad -no_init -exit flow/checks/placement_dump.tcl > build/bru_tile_placed.log
+	$(PYTHON) flow/checks/placement_picture.py build/bru_tile_placed.dump runs/bru_tile_placed.png --height 600
+
 clean:
 	rm -rf build/signoff-only build/signoff

@@ -3,7 +3,8 @@ Trona-BRU design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan and
 worked concrete cases through it (findings R1 to R10). A second set of cases, found by reading the plan
-and the requirements, followed (findings S1 to S4). The table keeps each failing case, its severity,
+and the requirements, followed (findings S1 to S4). Findings D1 and D2 came from the first synthesis
+and placement runs. The table keeps each failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. A cover marked open has not run
 yet.
 
@@ -126,3 +127,17 @@ yet.
        four return slots of its row only, so a lane needs to reach two banks (reads) or its row's
        eight (writes), not all sixteen.
      - top floorplan and global route (open)
+   * - D1
+     - The tile places at 66.8 x 167.9 um (36,362 cells at 56%), so two rows need about 346 um of
+       height against the planned core of 296 um.
+     - serious
+     - A new top outline, about 1.6 times as wide as tall at the rows' height, with the SRAM field
+       widened to use the width; to be designed with the top floorplan.
+     - top floorplan and placement (open)
+   * - D2
+     - The top synthesizes to 107,239 cells against the locked ceiling of 32,000 and the size check's
+       48,000.
+     - serious
+     - Area reduction of the feeder (the feeder register stage, the write selects) and of the
+       decomposer's pipelines, keeping every function; listed as pending until it fits.
+     - top synthesis count in the run record

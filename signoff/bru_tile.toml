@@ -1,0 +1,69 @@
+include = "signoff/bru_tile.limits.toml"
+design = "designs/bru_tile.json"
+
+[files]
+synth = "build/flow/results/asap7/bru_tile/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/bru_tile/base/6_final.odb"
+gds = "build/flow/results/asap7/bru_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bru_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bru_tile.sdc"]
+
+# PORTS
+# The tile's limits give no port budgets. These follow the constraints: each tile registers the
+# forward bus by its west edge and the return bus by its east edge, and the test controls pass
+# through every tile of a row.
+[[timing.port]]
+name = "scan_en_*"
+modes = ["func"]
+input_ns = [0.0, 0.094]
+output_ns = [0.0, 0.094]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "test_mode_*"
+modes = ["func"]
+input_ns = [0.0, 0.094]
+output_ns = [0.0, 0.094]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.350]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en_in = 0, test_mode_in = 0 }
+ports = ["scan_east_*", "scan_west_*"]
+stage = "layout"
+reason = "the flow's own scripts swap the flops for scan flops and stitch the segments after placement"
+
+[[extra_bench]]
+top = "bru_tile_tb"
+files = ["tb/tile/bru_tile_tb.sv"]
+plusargs = ["+test=streams"]
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
