@@ -14,6 +14,20 @@ sdc = ["constraints/bru_tile.sdc"]
 name = "shift"
 sdc = ["constraints/bru_tile.sdc"]
 
+# MACROS OF THE BENCH
+# The tile is tested where it stands, in the top's bench, whose SRAMs need their models here.
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/models/fakeram7_256x34.v"]
+
 # PORTS
 # The tile's limits give no port budgets. These follow the constraints: each tile registers the
 # forward bus by its west edge and the return bus by its east edge, and the test controls pass
