@@ -422,11 +422,13 @@ Parity
 ^^^^^^
 
 Every read of a round or window leaves an even slot, and every emit an odd slot. Reads reach the SRAMs
-3 cycles before their slot and writes 11 cycles after theirs (plus 2 a row position, which the issue
-skew of 2 cycles a position cancels), so all reads land in odd cycles and all writes in even cycles.
+2 cycles before their slot and writes 10 cycles after theirs (plus 2 a row position, which the issue
+skew of 2 cycles a position cancels), so all reads land in even cycles and all writes in odd cycles.
 A tile reads only its own two banks, one word a cycle at most, and the four writes of a slot go to four
-different tiles. No bank therefore sees two accesses in a cycle, whatever the mix of passes, digits
-and windows.
+different tiles, except the inverse results, which go to both banks of tiles 2 and 3. No bank
+therefore sees two accesses in a cycle, whatever the mix of passes, digits and windows. Bank A of
+tile t and bank B of tile t ^ 2 are never written in the same cycle, so they share one write select
+in the feeder.
 
 Rules of the row programs
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -604,9 +606,9 @@ Row buses
 * Forward link: three slots of 267 bits east of each tile (the first tile takes four from the feeder).
   Return link: three slots of 141 bits west into each tile. With reset, scan enable, test mode and
   eight scan segments a link is 1,235 signals.
-* Reach: the SRAM address is registered in cycle 0, its data in cycle 1, the feeder register in cycle
-  2 and the slot register in cycle 3. The first tile holds its slot in cycle 4 and the last in cycle
-  7, within the required 8.
+* Reach: the SRAM address is registered in cycle 0, its data comes in cycle 1 and goes straight into
+  the slot register, which holds it in cycle 2. The first tile holds its slot in cycle 3 and the last
+  in cycle 6, within the required 8.
 * Each tile registers the forward bus once by its west edge and the return bus once by its east edge,
   so every tile-to-tile path crosses one tile width of wire.
 * West and east pins of one signal are on the same track (M4 and M6) with the same track offset of
@@ -642,8 +644,11 @@ Clocks, resets and modes
   ``test_mode`` bypasses the synchronizers.
 * Every ready, valid and acknowledge output is gated by its domain's synchronized reset, and the reset
   opens every clock gate so that gated registers see it.
-* The only crossings are the register handshake (request and acknowledge levels through ``bru_sync``,
-  with the address, data and read data held while they cross).
+* The only crossings are the register handshake (request and acknowledge levels through ``bru_sync``).
+  The address and write data are held from the request until it falls, and the core uses them only
+  while the synchronized request is high, also while a ``TABLE_DATA_LO`` read waits for its table
+  word. The read data is held from the core's acknowledge and taken with the synchronized
+  acknowledge.
 * Clock gates (ICGx1 in ``bru_clock_gate``) are enabled by slot valid bits and unit phases, with SE on
   ``scan_en``.
 

@@ -100,7 +100,7 @@ judges every level (`signoff help`). Only its verdict SIGNOFF PASS means signed 
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing check: model self-tests, `signoff` lock, design and bench at both levels, the tile flow through global placement, `signoff --early` at both levels (run by `.ci/run`) |
+| `make test` | the landing check: model self-tests, `signoff` lock, design, bench and mutants at both levels, the tile flow through global placement, `signoff --early` at both levels (run by `.ci/run`) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make unit-benches` | the unit benches of the tile, key buffer, decomposer and register port |
 | `make xcheck` | the four-state reset simulation in Icarus |
