@@ -555,7 +555,7 @@ module trona_bru_tb;
       fail($sformatf("%s reads %08h, expected %08h under mask %08h", register_name(address), value, expected, mask));
   endtask
 
-  // CORE-SIDE HELPERS
+  // CORE-SIDE TASKS
   int steps_register = RESET_STEPS;
   int step_length [MOST_STEPS];
   longint step_seen_low [MOST_STEPS];              // STEP changed after this cycle
