@@ -17,7 +17,7 @@ the top-level testbench and the unit benches are in place, and the bench passes 
 RTL at 3,692 cycles a step. The tile has been taken through global placement. The top has been
 synthesized but not placed: it is far over its cell ceiling, and the tiles came out taller than the
 planned outline allows (design review D1 and D2). Clock trees, routing, hand-off views and the whole
-sign-off run are still to come. The noise study shows that the specified number formats give a NAND
+sign-off run are still to come, and the RTL is not frozen. The noise study shows that the specified number formats give a NAND
 error probability of about 0.21 after 630 steps (design review S1), which no implementation choice
 inside the requirements removes.
 
@@ -29,6 +29,7 @@ The figures below come from commit 7b01610 and the runs named in `runs/`.
 |---|---|---|---|---|
 | Step length | at most 3,800 cycles | 3,692 cycles, every mask | bench `workload` (FIGURE step_cycles), cycle model | met on RTL |
 | Function | bit-exact with the reference model | all ten bench runs pass | `signoff --only design,bench` | met on RTL |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | tile passes; top catches 25 of 30 | `signoff --only mutants` | open at the top |
 | Clock, setup at SS | 0.938 ns with OCV | tile WNS +68.5 ps at placement, ideal clocks | run `tile-v2-flat` | open until routed |
 | Hold at SS and FF | no violation | tile -9.6 ps at placement, before repair | run `tile-v2-flat` | open |
 | Tile utilization | 56% | 55.3% | floorplan check | met at placement |
