@@ -135,8 +135,8 @@ yet.
        widened to use the width; to be designed with the top floorplan.
      - top floorplan and placement (open)
    * - D2
-     - The top synthesizes to 107,239 cells against the locked ceiling of 32,000 and the size check's
-       48,000.
+     - The top synthesizes to 107,239 cells (93,699 after the first feeder rework) against the locked
+       ceiling of 32,000 and the size check's 48,000.
      - serious
      - Area reduction of the feeder (the feeder register stage, the write selects) and of the
        decomposer's pipelines, keeping every function; listed as pending until it fits.

@@ -41,3 +41,7 @@ Fixes under way: drop the feeder register stage (reads 2 cycles and writes 10 cy
 register, which keeps the parity rule), and a cheaper write select. The top outline must also grow,
 because the tile is 167.9 um high and two rows need about 346 um against the planned core of 296 um.
 Until the top is smaller than the size check allows, the item stays in the pending list.
+
+A second synthesis, in the CI run of commit 647bd64, comes to 93,699 cells: the feeder no longer has
+its register stage, and the decomposer's writes share the rows' return lanes. The decomposer is now
+the largest unit, at about 40,000 cells in the flow's synthesis.

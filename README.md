@@ -36,7 +36,7 @@ The figures below come from commit 7b01610 and the runs named in `runs/`.
 | Tile aspect | about 2.5 : 1 | 2.51 (66.8 x 167.9 um) | floorplan check | met at placement |
 | SLVT share | at most 28% of cells | 5.8% (tile) | floorplan check | met at placement |
 | Tile cells | estimate 28,000, ceiling 56,000 | 36,362 | tile synthesis | over the estimate, under the ceiling |
-| Top cells | estimate 16,000, ceiling 32,000 | 107,239 | top synthesis | open (D2) |
+| Top cells | estimate 16,000, ceiling 32,000 | 93,699 | top synthesis in the CI run of commit 647bd64 | open (D2) |
 | Link pins face each other | zero offset, on track | 1,235 tile pin pairs at equal height on M4/M6 tracks | floorplan check | tile side met; top script not written |
 | Top outline | about 1.6 : 1, keep-out 30 x 30 um | not placed | | open (D1) |
 | Clock skew and insertion | 100 ps across tiles, 595 ps | not run | | open |
