@@ -72,10 +72,10 @@ xcheck:
 
 # SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
 bench-top:
-	$(SIGNOFF) run signoff/trona_bru.toml -j $(JOBS) --only lock,design,bench,mutants --out $(OUT)/trona_bru
+	$(SIGNOFF) run signoff/trona_bru.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(OUT)/trona_bru
 
 bench-tile:
-	$(SIGNOFF) run signoff/bru_tile.toml -j $(JOBS) --only lock,design,bench,mutants --out $(OUT)/bru_tile
+	$(SIGNOFF) run signoff/bru_tile.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(OUT)/bru_tile
 
 # FLOW
 tile-place:

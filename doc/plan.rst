@@ -716,14 +716,15 @@ difference between the insertion delays of the two trees.
 Floorplan
 ---------
 
-The tile places at 66.804 x 167.898 um (2.51 : 1) with 55.3% utilization, from 36,362 cells in its
-flat synthesis. The top outline is derived from that tile.
+The tile places at 69.450 x 174.672 um (2.52 : 1) with 51.0% utilization, from 36,362 cells in its
+flat synthesis. The clock tree and hold repair add about five points, which brings it to the 56% of
+the requirements. The top outline is derived from that tile.
 
-* Height. The two rows and the channel between them take 2 x 167.898 + 9.828 = 345.6 um, and 349.6 um
-  with a 2 um core margin on each side. The outline is 352 um high.
-* Width. From the west, the SRAM field takes 215.2 um, the spine 13.9 um, the north row's shift
-  39.9 um and a row of four tiles 290.9 um. With the margins the outline is 564 um wide, 1.60 times
-  its height.
+* Height. The two rows and the channel between them take 2 x 174.672 + 9.912 = 359.3 um, and 363.3 um
+  with a 2 um core margin on each side. The outline is 364 um high.
+* Width. From the west, the SRAM field takes 215.3 um, the spine 39.1 um, the north row's shift
+  20.0 um, a row of four tiles 301.6 um and the strip east of the south row 10.1 um. With the margins
+  the outline is 590 um wide, 1.62 times its height.
 
 .. list-table::
    :header-rows: 1
@@ -736,14 +737,14 @@ flat synthesis. The top outline is derived from that tile.
      - 8,427
    * - 1 x fakeram7_256x34 (8.93 x 42 um)
      - 375
-   * - 8 tiles (66.804 x 167.898 um)
-     - 89,730
+   * - 8 tiles (69.450 x 174.672 um)
+     - 97,047
    * - keep-out
      - 900
    * - top logic, channels, corridor, spine and margins
-     - 71,006
-   * - outline, 564 x 352 um
-     - 198,528
+     - 79,921
+   * - outline, 590 x 364 um
+     - 214,760
 
 The top logic synthesizes to about 90,000 cells in the flow, about 12,100 um^2 with its scan flops,
 which is far over the estimate of 16,000 cells (finding D2 of the design review). Besides the pin
@@ -753,11 +754,14 @@ about 37,000 um^2.
 Tile rows
 ^^^^^^^^^
 
-* The core starts 2 um inside the die. The south row runs to the east edge of the core, and the north
-  row sits 39.9 um further west and is mirrored (MX), so that the 30 x 30 um keep-out at the
-  north-east corner of the die stays 12 um clear of it and every clock pin faces the row channel.
-* The tile pitch is 66.804 um plus an 8 um channel, rounded down to a multiple of 192 nm, which gives
-  74.688 um and channels of 7.884 um. The row channel is 9.828 um.
+* The core starts 2 um inside the die. The south row ends 10.1 um short of the core's east edge. That
+  strip holds the ties of the last tile's return inputs and the scan turns, which in the first top
+  run (``top-grt-1``) had no room by the die edge and routed across the tile.
+* The north row sits 20.0 um further west than the south row, just enough to keep the 30 x 30 um
+  keep-out at the north-east corner 2.1 um clear of it, and is mirrored (MX), so that every clock pin
+  faces the row channel. Each micron of that shift is taken from the spine at the north row's entry.
+* The tile pitch is 69.450 um plus an 8 um channel, rounded down to a multiple of 192 nm, which gives
+  77.376 um and channels of 7.926 um. The row channel is 9.912 um.
 * A south tile's lower edge is a multiple of 192 nm and a north tile's upper edge lies 24 nm above one,
   which keeps the link pins on track (section Row buses).
 * The strip east of the north row holds the keep-out and no planned logic.
@@ -769,7 +773,7 @@ SRAM field
   mirrored (MY), so the pins of both face a shared 8 um pin channel, which holds the feeder slices of
   their banks. Pairs stand 2 um apart, and the field ends at 217.3 um.
 * Each column has a south band (a 256x128 macro at the core edge and a smaller macro beside the
-  corridor) and a north band, its mirror image. The 95.3 um between the bands form a corridor across
+  corridor) and a north band, its mirror image. The 107.1 um between the bands form a corridor across
   the field at mid height, spanning the row channel.
 * The south row's banks (0 to 7) take the south bands of columns 0 to 7 and the north row's banks (8
   to 15) their north bands, so the read lanes of one row never cross the other's. The key ring takes
@@ -785,8 +789,8 @@ SRAM field
 Top logic
 ^^^^^^^^^
 
-* The spine is the 13.9 um strip between the field and the north row. Together with the area west of
-  the south row under the north row's shift (about 53 x 168 um) and the corridor (217 x 95 um), it
+* The spine is the 39.1 um strip between the field and the north row. Together with the area west of
+  the south row under the north row's shift (about 59 x 175 um) and the corridor (217 x 107 um), it
   holds the feeders, the decomposer, the sequencer and the key buffer logic.
 * The register port sits at the south edge beside its pins.
 * The keep-out holds no cells and no signal or clock wire on any layer. The M8 and M9 mesh may cross

@@ -31,9 +31,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # FLOORPLAN
-# The core is sized on the scan netlist. Taps, port buffers and placement repair then bring it to the
-# specification's 56%, which the floorplan check holds at placement.
-export CORE_UTILIZATION = 52
+# The core is sized on the scan netlist. The clock tree and hold repair add about five points after placement
+# (run tile-route-1 went from 55.3% to 60.4%), so the core leaves room for them under the specification's 56%.
+export CORE_UTILIZATION = 48
 export CORE_ASPECT_RATIO = 2.56
 export CORE_MARGIN = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
@@ -51,7 +51,14 @@ export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_setup.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# SLVT clock buffers: the LVT tree of run tile-route-1 took 404 ps of the 595 ps insertion budget.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
+# The root nets of the repair buffer's 24 gated clocks start side by side, and with the tree's double spacing they
+# were the last detailed-route violations of run tile-route-1.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl

@@ -6,7 +6,7 @@ set design [$block getName]
 set failures {}
 
 # TARGETS
-# The specification's shares, and the tile's utilization within the band that the floorplan check holds at placement.
+# The specification's shares, and the tile's final utilization within two points of its 56%.
 set hold_share_limit 10.0
 set slvt_share_limit 28.0
 set utilization_target 56.0

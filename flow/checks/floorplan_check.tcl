@@ -13,9 +13,11 @@ set failures {}
 set sync_pattern [expr {[info exists ::env(SCAN_SYNC_PATTERN)] ? $::env(SCAN_SYNC_PATTERN) : ""}]
 
 # TARGETS
-# The specification's floorplan targets, and the 12 nm track offset that both levels give M4 and M6.
+# The specification's floorplan targets, and the 12 nm track offset that both levels give M4 and M6. At placement
+# the tile must leave room under the 56% for the clock tree and hold repair, which add about five points. The
+# cell-mix check holds the final figure.
 set targets {
-  bru_tile  {utilization 56 utilization_tolerance 2 aspect 2.5 aspect_tolerance 0.1 top_layer M6 supply_layer M6}
+  bru_tile  {utilization_min 48 utilization_max 56 aspect 2.5 aspect_tolerance 0.1 top_layer M6 supply_layer M6}
   trona_bru {keepout 30 channel 10 top_layer M7 supply_layer M9}
 }
 set target [dict get $targets $design]
@@ -158,9 +160,9 @@ set core_area [expr {double([$core xMax] - [$core xMin]) * ([$core yMax] - [$cor
 set utilization [expr {100.0 * $cell_area / $core_area}]
 puts "outline [um $width] x [um $height] um (aspect [format %.3f $aspect]), utilization [format %.1f $utilization]%"
 
-if {[dict exists $target utilization]} {
-  if {abs($utilization - [dict get $target utilization]) > [dict get $target utilization_tolerance]} {
-    fail "utilization [format %.1f $utilization]% is not within [dict get $target utilization_tolerance] of [dict get $target utilization]%"
+if {[dict exists $target utilization_max]} {
+  if {$utilization < [dict get $target utilization_min] || $utilization > [dict get $target utilization_max]} {
+    fail "utilization [format %.1f $utilization]% is not between [dict get $target utilization_min]% and [dict get $target utilization_max]%"
   }
   if {abs($aspect - [dict get $target aspect]) > [dict get $target aspect_tolerance]} {
     fail "aspect ratio [format %.3f $aspect] is not within [dict get $target aspect_tolerance] of [dict get $target aspect]"

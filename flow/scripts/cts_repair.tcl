@@ -20,9 +20,11 @@ if {[llength $::tile_clocks]} {
 }
 
 # SRAM CLOCKS
-# Each SRAM joins a leaf buffer of registers or clock gates that is fed from its own clock net through buffers
-# alone. Among the leaves within 100 um it takes the one whose arrival is nearest the registers' mean, so that
-# the SRAMs are clocked with the logic around them; with none that close, it takes the nearest.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from a leaf buffer of registers or clock gates that
+# is fed from its own clock net through buffers alone. Among the leaves within 100 um it takes the one whose
+# arrival, with the SRAM's buffer, is nearest the registers' mean, so that the SRAMs are clocked with the logic
+# around them; with none that close, it takes the nearest. In run top-cts-1 the SRAMs shared leaves without such a
+# buffer, and their clock pins saw slews of over 1 ns.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set leaves {}
@@ -53,6 +55,8 @@ set target 0.0
 foreach pin $register_pins { set target [expr {$target + [get_property $pin arrival_max_rise]}] }
 set target [expr {$target / [llength $register_pins]}]
 set reach [expr {100 * [$block getDbUnitsPerMicron]}]
+set sram_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set sram_buffer_delay 20.0
 
 foreach {iterm root} $::sram_clocks {
   set sram [$iterm getInst]
@@ -66,7 +70,7 @@ foreach {iterm root} $::sram_clocks {
     set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
     if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $output] }
     if {$distance > $reach} continue
-    set error [expr {abs($arrival - $target)}]
+    set error [expr {abs($arrival + $sram_buffer_delay - $target)}]
     if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $output] }
   }
   if {$best eq ""} { set best $nearest }
@@ -76,7 +80,16 @@ foreach {iterm root} $::sram_clocks {
     $iterm connect $root
     continue
   }
-  $iterm connect [lindex $best 1]
+  set box [$iterm getBBox]
+  set name [string map {/ _} [$sram getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer_master "${name}_clock_buffer"]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [lindex $best 1]
+  set net [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
 }
 
 # PORT BUDGETS

@@ -29,16 +29,19 @@ proc macros {pattern} {
 
 set tile_channel [dbu 8]
 set row_channel [dbu 10]
-set north_shift [dbu 40]
+set east_strip [dbu 10]
 set keepout [dbu 30]
+set keepout_clearance [dbu 2]
 set pin_channel [dbu 8]
 set back_gap [dbu 2]
 set sram_gap [dbu 0.24]
 set spine_minimum [dbu 10]
 
 # TILE ROWS
-# The south row runs to the east edge of the core, and the north row sits further west and mirrored, so that the
-# keep-out at the north-east corner stays clear and every tile's clock pin faces the channel between the rows.
+# The south row ends a strip short of the core's east edge, which holds the ties and scan turns at its east end.
+# The north row sits just far enough west to clear the keep-out at the north-east corner, and is mirrored, so that
+# every tile's clock pin faces the channel between the rows. Every micron that the north row moves west is taken
+# from the spine at its entry, where the north row's lanes meet the SRAM field.
 # Tile link pins are on tracks at 12 + 48k (M4) and 12 + 64k (M6) nm, so a south tile's lower edge is a multiple of
 # 192 nm, and a mirrored north tile's upper edge lies 24 nm above one. Tile origins and their pitch are multiples of
 # 192 nm as well, which keeps each clock pin on an M5 track of the top.
@@ -51,9 +54,9 @@ set tile_step [expr {$tile_width + $tile_channel}]
 set tile_step [expr {$tile_step - $tile_step % 192}]
 set row_width [expr {3 * $tile_step + $tile_width}]
 
-set south_x [expr {([$core xMax] - $row_width) / 192 * 192}]
+set south_x [expr {([$core xMax] - $east_strip - $row_width) / 192 * 192}]
 set south_y [snap_up [$core yMin] 192]
-set north_x [expr {$south_x - $north_shift / 192 * 192}]
+set north_x [expr {min($south_x, ([$die xMax] - $keepout - $keepout_clearance - $row_width) / 192 * 192)}]
 set north_top [expr {$south_y + 2 * $tile_height + $row_channel}]
 set north_top [expr {$north_top - (($north_top - 24) % 192)}]
 set north_y [expr {$north_top - $tile_height}]
@@ -83,11 +86,12 @@ foreach layer [$tech getLayers] {
   odb::dbObstruction_create $block $layer {*}$keepout_box
 }
 
-# Rows under the keep-out end at its west edge, so that no tap, filler or rail lands in it.
+# Rows under the keep-out end at its west edge, so that no tap, filler or rail lands in it. So does the row below
+# it, whose upper rail's vias would reach into the keep-out and be removed, leaving its taps unconnected.
 lassign $keepout_box keepout_x keepout_y
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $keepout_y || [$box xMax] <= $keepout_x} continue
+  if {[$box yMax] + [[$row getSite] getHeight] <= $keepout_y || [$box xMax] <= $keepout_x} continue
   lassign [$row getOrigin] x y
   set sites [expr {($keepout_x - $x) / [$row getSpacing]}]
   set fields [list [$row getName] [$row getSite] $x $y [$row getOrient] [$row getDirection] $sites [$row getSpacing]]

@@ -40,8 +40,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach name,$(SRAM_NAMES),$(PLAT
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib) $(TILE_VIEWS)/bru_tile_fast.lib
 
 # FLOORPLAN
-export DIE_AREA = 0 0 564 352
-export CORE_AREA = 2 2 562 350
+export DIE_AREA = 0 0 590 364
+export CORE_AREA = 2 2 588 362
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 override export MAKE_TRACKS = $(FLOW_DIR)/scripts/make_tracks.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_floorplan.tcl
@@ -67,10 +67,13 @@ export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_setup.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the final report with straps there.
