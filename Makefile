@@ -8,7 +8,7 @@ $(shell mkdir -p build/unit)
 
 .PHONY: unit-tile unit-key-buffer unit-decomposer unit-ciphertext unit-register-port xcheck
 .PHONY: test ci model-check vectors bench-top bench-tile unit-benches tile-place early-tile \
-	top-synth early-top floorplan-check signoff views tile-views clean
+	top-synth early-top floorplan-check signoff views tile-views pictures-routed picture-tile clean
 
 # CI
 test: ci
@@ -128,6 +128,15 @@ signoff: views
 	exit $$status
 
 # PICTURES
+# The routed pictures need the klayout module, which the flow's own Python has.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+pictures-routed:
+	$(KLAYOUT_PYTHON) flow/checks/layout_picture.py $(TILE_RESULTS)/6_final.gds runs/bru_tile_routed.png --height 600 \
+		--top-metal 6
+	$(KLAYOUT_PYTHON) flow/checks/layout_picture.py $(TOP_RESULTS)/6_final.gds runs/trona_bru_routed.png --height 400 \
+		--top-metal 7
+
 picture-tile:
 	PICTURE_ODB=build/flow/results/asap7/bru_tile/base/3_place.odb PICTURE_DUMP=build/bru_tile_placed.dump \
 		openroad -no_init -exit flow/checks/placement_dump.tcl > build/bru_tile_placed.log

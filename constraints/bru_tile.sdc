@@ -39,10 +39,13 @@ set test_inputs [get_ports {scan_en_in test_mode_in}]
 set test_outputs [get_ports {scan_en_out test_mode_out}]
 
 if {$shift} {
+  # The links keep their functional minimum in shift (see below), since the same registers launch them.
   set_input_delay {*}$core -max 4000 [concat $link_inputs $test_inputs]
-  set_input_delay {*}$core -min 0 [concat $link_inputs $test_inputs]
+  set_input_delay {*}$core -min 40 $link_inputs
+  set_input_delay {*}$core -min 0 $test_inputs
   set_output_delay {*}$core -max 4000 [concat $link_outputs $test_outputs]
-  set_output_delay {*}$core -min 0 [concat $link_outputs $test_outputs]
+  set_output_delay {*}$core -min -40 $link_outputs
+  set_output_delay {*}$core -min 0 $test_outputs
 } else {
   # Each tile registers the forward bus by its west edge and the return bus by its east edge, so the wire across a
   # tile belongs to the tile that launches it. An input counts 450 ps outside (the neighbour's clock-to-output and

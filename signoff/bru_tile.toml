@@ -57,12 +57,41 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
 [[timing.port]]
-name = "*"
+name = "scan_en_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+[[timing.port]]
+name = "test_mode_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.040, 4.0]
+output_ns = [-0.040, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# SPARE BITS OF THE ROW-BUS FORMATS
+# A complex value takes 60 bits of each 64-bit half, so the top four bits of the tile's own coefficient and word
+# fields arrive unread, and the top four bits of its result word leave tied low.
+[[allow]]
+what = "unread_input"
+names = ["fwd_in[103]", "fwd_in[104]", "fwd_in[105]", "fwd_in[106]", "fwd_in[263]", "fwd_in[264]", "fwd_in[265]", "fwd_in[266]"]
+reason = "bits 60 to 63 of the coefficient field and 124 to 127 of the word field in the tile's own slot are spare in the slot format"
+
+[[allow]]
+what = "constant_output"
+names = ["ret_out[137]", "ret_out[138]", "ret_out[139]", "ret_out[140]"]
+reason = "bits 124 to 127 of the tile's result word are spare in the return format and held low"
 
 # SCAN
 [[inserted]]

@@ -44,6 +44,8 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.2
+# Repair aims 15% under the slew limit: routing raised 38 pins of run tile-route-2 up to 11% over it.
+export SLEW_MARGIN = 15
 export SCAN_ENABLE_PORT = scan_en_in
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
@@ -57,8 +59,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 # The root nets of the repair buffer's 24 gated clocks start side by side, and with the tree's double spacing they
-# were the last detailed-route violations of run tile-route-1.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none
+# were the last detailed-route violations of run tile-route-1. Clusters of 50 um left three register clock pins of
+# run tile-route-2 at 62.6 ps of slew at TT, over sign-off's 60 ps.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+  -apply_ndr none
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl

@@ -27,21 +27,48 @@ proc port_net {block name} {
   return $net
 }
 
-# Hang an output port on the net of the chain's last stage, and drop the tie cell that held it.
+# Hang an output port on the chain's last stage. The flow has by then put a buffer on every output port, which a
+# tie cell holds for a scan port, so the buffer takes the chain's net and the tie goes. A port without a buffer
+# gets one, since the last stage's net also feeds its functional loads.
 proc drive_port {block name net} {
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   if {$old eq $net} return
-  $bterm disconnect
-  $bterm connect $net
-  if {$old eq "NULL"} return
-  foreach iterm [$old getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      set buffer [$iterm getInst]
+      if {![$iterm isOutputSignal] || ![regexp {^BUF} [[$buffer getMaster] getName]]} continue
+      set input [$buffer findITerm A]
+      set held [$input getNet]
+      $input disconnect
+      $input connect $net
+      if {$held eq "NULL"} return
+      foreach tie [$held getITerms] {
+        if {[$tie isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$tie getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [$tie getInst]
+        }
+      }
+      if {![llength [$held getITerms]] && ![llength [$held getBTerms]]} { odb::dbNet_destroy $held }
+      return
     }
+    $bterm disconnect
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
   }
-  if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
+  set label [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${label}_buffer"]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "${label}_port"]
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
 }
 
 # SYNCHRONIZERS
