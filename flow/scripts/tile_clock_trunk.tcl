@@ -98,20 +98,25 @@ set tree_delay [mean_arrival $register_pins]
 utl::info FLW 961 [format "tile pins %.1f ps, tile registers %.1f ps, top registers %.1f ps from the port" \
   $tile_arrival $target $tree_delay]
 
-set tap $clock_net
-set tap_arrival 0.0
+# The wire from the tap to the tree's root adds to the estimate, so the tap moves back along the chain, measured
+# each time, while the registers come later than the tiles' registers.
+set taps [list [list $clock_net 0.0]]
 foreach net $chain {
   set arrival [get_property [get_pins [[driver_of $net] getName]/Y] arrival_max_rise]
   if {$arrival + $tree_delay > $target} break
-  set tap $net
-  set tap_arrival $arrival
+  lappend taps [list $net $arrival]
 }
-foreach iterm $register_loads {
-  $iterm disconnect
-  $iterm connect $tap
+for {set index [expr {[llength $taps] - 1}]} {$index >= 0} {incr index -1} {
+  lassign [lindex $taps $index] tap tap_arrival
+  foreach iterm $register_loads {
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  estimate_parasitics -placement
+  set register_arrival [mean_arrival $register_pins]
+  utl::info FLW 963 [format "register tree on the trunk at %.1f ps: top registers %.1f ps" $tap_arrival $register_arrival]
+  if {$register_arrival <= $target} break
 }
-estimate_parasitics -placement
-set register_arrival [mean_arrival $register_pins]
 
 # REGISTER TREE DELAY
 # Delay stages sit at the tap, each measured as it goes in, until the registers come within half a stage of the
