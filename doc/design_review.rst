@@ -4,7 +4,7 @@ Trona-BRU design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan and
 worked concrete cases through it (findings R1 to R10). A second set of cases, found by reading the
 plan and the requirements, followed (findings S1 to S4). Findings D1 and D2 came from the first
-synthesis and placement runs. The architecture changes that followed (row-split banks, decomposer
+synthesis and placement runs, and D3 to D6 from the first clock-tree and routing runs. The architecture changes that followed (row-split banks, decomposer
 stages, digit-pair windows, the parity rule, explicit slots and the key ring) had a second review by a
 reviewer who had only the requirements and the plan (findings V1 to V10). The table keeps each failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. A cover marked
@@ -82,16 +82,18 @@ open has not run yet.
      - Row-split mapping: row h of tiles works only on half h of every spectrum, each tile reads only
        its own two banks and writes only its row's eight. The SRAM field exchanges eight read lanes
        and eight write lanes with the spine, and each bank joins one read lane.
-     - top global route without overflow (open: the first global route, run ``top-grt-1``,
-       overflows at the top of the spine and over the east tile of the south row; map in
-       ``runs/trona_bru_congestion.png``)
+     - top global route without overflow (open: run ``top-grt-1`` overflowed at the top of the
+       spine and over the east tile of the south row; after the floorplan change of D4, run
+       ``top-grt-2`` overflows over the SRAM field only, 17,556 units after five extra iterations;
+       map in ``runs/trona_bru_congestion.png``)
    * - R9
      - A tile placed MX cannot have its M4 and M6 link pins on the platform tracks (12 + 48k nm and
        16 + 64k nm) at any position.
      - serious
      - Both levels give M4 and M6 a track offset of 12 nm, and the north row sits at Y0 + H = 24 mod
        192 nm. The alignment script checks each link pin on a top-level track and opposite its partner.
-     - alignment script (``flow/checks/link_pins.tcl``) on the placed top, run ``top-place-1``: 7,410
+     - alignment script (``flow/checks/link_pins.tcl``) on the placed top, runs ``top-place-1`` and
+       ``top-place-2`` (new outline and tile): 7,410
        tile-to-tile pairs and 3,286 row entry pins at 0 nm offset; seen to fail with a north tile
        moved by one M4 track (48 nm)
    * - R10
@@ -99,7 +101,8 @@ open has not run yet.
      - moderate
      - The split is 2.5% for the top and 0.5% for the tile, bumps feed as points on the M9 straps under
        each pad, and the M8 and M9 straps are widest over the SRAM columns.
-     - ``signoff`` ir at both levels (open)
+     - ``signoff`` ir: the tile passes with 0.40% (run ``tile-route-2``); the top is not routed yet
+       (open)
    * - S1
      - An unscaled inverse in 30-bit fields needs an LSB near 2^16 torus units from its first stage,
        and after 630 steps the phase error (about 0.056 RMS) makes gates decide wrongly.
@@ -232,3 +235,33 @@ open has not run yet.
      - Plan text fixed (Arithmetic). The split rounds half up, as the reference model and the RTL do,
        and round half to even holds for every other rounding.
      - bench vectors from the reference model, which hold 36 ties in all (none in ``workload``)
+   * - D3
+     - The first routed tile (60.4% after the tree) had not finished its detailed route after more
+       than three hours, with its last violations between the side-by-side root nets of 24 gated
+       clocks.
+     - serious
+     - Tile core sized for 56% after the tree, global-route guides moved up to M5 and M6, no double
+       spacing in the tile's tree.
+     - run ``tile-route-2``: clean detailed route in 34 minutes, 55.8% utilization
+   * - D4
+     - The first top global route overflowed at the top of a 13.9 um spine, where the north row's
+       lanes meet the SRAM field, and over the south row's east tile, whose east pins lay 2 um from
+       the die edge.
+     - serious
+     - Outline of 590 x 364 um, a 10 um strip east of the south row, and the north row moved west
+       only as far as the keep-out needs, which widens the spine at its entry to 39.1 um.
+     - run ``top-grt-2``: both places clear; overflow left over the SRAM field (R8, open)
+   * - D5
+     - SRAMs hung on shared register leaves saw clock slews of about 1.1 ns, which put their clocks
+       about 500 ps late: hold -411 ps at their inputs and setup -212 ps behind their reads.
+     - serious
+     - A clock buffer beside each SRAM's clock pin, fed from a register leaf chosen by arrival.
+     - run ``top-cts-2``: SRAM clocks between 872 and 1,059 ps and hold closed; write-data setup
+       still misses by up to 180 ps (open)
+   * - D6
+     - The synchronized core reset, one register, opens every clock gate across the top, and with
+       the gate's clock a branch ahead of its registers the enables miss setup by up to 353 ps.
+     - serious
+     - Open. A reset register in each unit, with the port gating held until every unit's copy has
+       fallen, so that no port accepts a transfer while a unit is still in reset.
+     - run ``top-cts-2`` (open)

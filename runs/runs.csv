@@ -12,3 +12,7 @@ top-place-1,trona_bru,global placement,n/a (tile views from placement),n/a,n/a,n
 top-cts-1,trona_bru,clock tree,-212.1,-6643.1,-445.2 before repair,n/a,n/a,not counted,not counted,2026-12-26-top-placement.rst
 top-synth-4,trona_bru,synthesis,n/a,n/a,n/a,n/a,n/a,not counted,73793,2026-12-26-top-area.rst
 top-grt-1,trona_bru,global route (stopped in its overflow iterations),-212.1 before the route,n/a,-411.4 before the route,32263 after 10 extra iterations,n/a,not counted,not counted,2026-12-26-top-placement.rst
+tile-route-2,bru_tile,GDS and sign-off,7.1 (sign-off),0,-32.7 in shift (sign-off),0,0 (router and sign-off drc),6429,42951,2026-12-26-tile-route.rst
+top-place-2,trona_bru,global placement,n/a,n/a,n/a,n/a,n/a,11759 (logic),83196,2026-12-26-top-second-pass.rst
+top-cts-2,trona_bru,clock tree,-806.9 (flow) / -353.1 (clock wires on M5),-824452.3 (flow),+7.8 (5850 hold buffers),n/a,n/a,not counted,not counted,2026-12-26-top-second-pass.rst
+top-grt-2,trona_bru,global route (overflow iterations),-806.9 before the route,n/a,+7.8 before the route,17556 after 5 and 5124 after 10 extra iterations,n/a,not counted,not counted,2026-12-26-top-second-pass.rst

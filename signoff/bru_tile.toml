@@ -1,10 +1,14 @@
 include = "signoff/bru_tile.limits.toml"
 design = "designs/bru_tile.json"
 
+# The routed tile after its ECO round. The flow's own result (-D variant=base) gives the parasitics for that round.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/bru_tile/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bru_tile/base/6_final.odb"
-gds = "build/flow/results/asap7/bru_tile/base/6_final.gds"
+odb = "build/flow/results/asap7/bru_tile/$variant/6_final.odb"
+gds = "build/flow/results/asap7/bru_tile/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
