@@ -85,8 +85,66 @@ the supply vias from M5 to M8 are full arrays of 24 rows, which fill the strap's
 the 312 crossings in the field. The other overflowing gcells have 6 or 7 tracks and grow towards the
 spine, where the lanes of all columns gather.
 
+Left running, the route went on converging: 5,124 units after ten extra iterations, 66 after 15 and 24
+after 20 (the reports of the router at those iterations). It was stopped in its 25th iteration, once the
+next run had routed without overflow.
+
 Changes for the next run (``top-place-3`` onwards):
 
 * The vias from M5 to M8 have two rows of cuts (``-max_rows 2``), which frees M6 under the straps.
 * At the top, M6 and M7 keep 95% of their capacity in the global route (0.85 before).
 * The register tree's tap is measured, as above, and the row below the keep-out is cut.
+
+Third pass
+----------
+
+Runs ``top-place-3``, ``top-cts-3`` and ``top-grt-3`` repeat the flow with those changes and the views
+of run ``tile-route-2``. The place check now passes as well as the floorplan, link-pin and cell-mix
+checks. The register tree settles on the trunk::
+
+    [INFO FLW-0963] register tree on the trunk at 267.6 ps: top registers 902.9 ps
+    [INFO FLW-0963] register tree on the trunk at 232.0 ps: top registers 814.6 ps
+    [INFO FLW-0963] register tree on the trunk at 196.5 ps: top registers 735.6 ps
+    [INFO FLW-0962] register tree tapped at 196.5 ps with 3 delay stages, top registers now 802.3 ps
+
+so the top's registers meet the tiles' (800.9 ps) within 1.4 ps. Repair after the tree left setup at
+-701.5 ps (the flow's estimate, 2,956 endpoints, the same gate enables as above) and hold at -49.2 ps
+with 4,615 hold buffers. The global route ended without overflow after ten extra iterations::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1581350        396238           25.06%             0 /  0 /  0
+    M3             2329122        928518           39.87%             0 /  0 /  0
+    M4             2160610        544500           25.20%             0 /  0 /  0
+    M5             2663995        901076           33.82%             0 /  0 /  0
+    M6             2842717        838131           29.48%             0 /  0 /  0
+    M7             2820422        396371           14.05%             0 /  0 /  0
+    Total         14398216       4004834           27.81%             0 /  0 /  0
+
+The supply vias of this run still had pdngen's default cut pitch, which puts the V6 cuts 34 nm apart
+against the deck's 45 nm. The grid script now gives those stacks a cut pitch of 78 nm; that grid was
+built and checked on this run's tapcell database (two rows of cuts, 78 nm pitch, 1,296 stacks over the
+SRAMs and 323 in the core grid of the field), but no placement or route has used it yet.
+
+This meets the design review's R8 at global route. The top has not been detail-routed: its setup
+misses would go into the routed database unrepaired, and its detailed route would not have ended
+within this pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-grt-1``
+     - ``top-grt-2``
+     - ``top-grt-3``
+   * - Overflow
+     - 32,263 after 10 iterations (stopped)
+     - 17,556 after 5, 24 after 20 (stopped)
+     - 0 after 10
+   * - Top registers against tile registers
+     - 882.6 / 857.4 ps
+     - 901.8 / 800.9 ps
+     - 802.3 / 800.9 ps
+   * - Setup after the tree (flow's estimate)
+     - -212.1 ps
+     - -806.9 ps
+     - -701.5 ps

@@ -15,4 +15,8 @@ top-grt-1,trona_bru,global route (stopped in its overflow iterations),-212.1 bef
 tile-route-2,bru_tile,GDS and sign-off,7.1 (sign-off),0,-32.7 in shift (sign-off),0,0 (router and sign-off drc),6429,42951,2026-12-26-tile-route.rst
 top-place-2,trona_bru,global placement,n/a,n/a,n/a,n/a,n/a,11759 (logic),83196,2026-12-26-top-second-pass.rst
 top-cts-2,trona_bru,clock tree,-806.9 (flow) / -353.1 (clock wires on M5),-824452.3 (flow),+7.8 (5850 hold buffers),n/a,n/a,not counted,not counted,2026-12-26-top-second-pass.rst
-top-grt-2,trona_bru,global route (overflow iterations),-806.9 before the route,n/a,+7.8 before the route,17556 after 5 and 5124 after 10 extra iterations,n/a,not counted,not counted,2026-12-26-top-second-pass.rst
+top-grt-2,trona_bru,global route (overflow iterations),-806.9 before the route,n/a,+7.8 before the route,17556 after 5; 24 after 20 extra iterations (stopped),n/a,not counted,not counted,2026-12-26-top-second-pass.rst
+top-place-3,trona_bru,global placement,-205.3 (ideal clocks),-140610.1,-136.3 (ideal clocks),n/a,n/a,not counted,108837,2026-12-26-top-second-pass.rst
+top-cts-3,trona_bru,clock tree,-701.5 (flow),-779287.1 (flow),-49.2 (4615 hold buffers),n/a,n/a,12985 (logic),93397,2026-12-26-top-second-pass.rst
+top-grt-3,trona_bru,global route,-701.5 before the route,n/a,-49.2 before the route,0 after 10 extra iterations,n/a,not counted,not counted,2026-12-26-top-second-pass.rst
+tile-route-3,bru_tile,GDS and sign-off,-19.8 (sign-off),-57.6,met (sign-off),0,0 (router and sign-off drc),6350,42690,2026-12-26-tile-route.rst

@@ -39,7 +39,7 @@ set clock_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set resized {}
 foreach pin [get_pins -of_objects [all_registers] -filter "direction == input"] {
   if {![get_property $pin is_clock] || [get_property $pin slew_max_rise] <= 55.0} continue
-  set net [[$block findITerm [get_full_name $pin]] getNet]
+  set net [[sta::sta_to_db_pin $pin] getNet]
   foreach iterm [$net getITerms] {
     set driver [$iterm getInst]
     if {![$iterm isOutputSignal] || ![string match BUF* [[$driver getMaster] getName]]} continue
@@ -49,10 +49,13 @@ foreach pin [get_pins -of_objects [all_registers] -filter "direction == input"] 
   }
 }
 utl::info FLW 971 "[llength $resized] clock buffers sized up: $resized"
+# Sign-off holds every pin to 320 ps of slew, below the limits of some cells' Liberty pins, and its setup slack
+# came out up to 40 ps below this session's after round one, so repair keeps a margin of 40 ps.
+set_max_transition 320 [current_design]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -setup -setup_margin 40 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

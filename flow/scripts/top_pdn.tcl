@@ -32,8 +32,9 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # Two rows of cuts at each crossing with the M8 straps. Full arrays (24 rows) fill the strap's height on M6 at
 # every crossing, which left the M6 gcells under the M8 straps of the SRAM field without capacity and overflowed
-# there in run top-grt-2.
-add_pdn_connect -grid top -layers {M5 M8} -max_rows 2
+# there in run top-grt-2. pdngen's default cut pitch puts the V6 cuts of these stacks 34 nm apart, against the
+# deck's 45 nm.
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
@@ -43,7 +44,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.264 -pitch 2.4 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -max_rows 2
+add_pdn_connect -grid sram -layers {M5 M8} -max_rows 2 -cut_pitch 0.078
 
 # TILE GRID
 # M7 straps over each tile land on its M6 supply pins and reach the mesh. The vias between M6 and M7 keep 45 nm
