@@ -20,3 +20,5 @@ top-place-3,trona_bru,global placement,-205.3 (ideal clocks),-140610.1,-136.3 (i
 top-cts-3,trona_bru,clock tree,-701.5 (flow),-779287.1 (flow),-49.2 (4615 hold buffers),n/a,n/a,12985 (logic),93397,2026-12-26-top-second-pass.rst
 top-grt-3,trona_bru,global route,-701.5 before the route,n/a,-49.2 before the route,0 after 10 extra iterations,n/a,not counted,not counted,2026-12-26-top-second-pass.rst
 tile-route-3,bru_tile,GDS and sign-off,-19.8 (sign-off),-57.6,met (sign-off),0,0 (router and sign-off drc),6350,42690,2026-12-26-tile-route.rst
+tile-eco-1,bru_tile,ECO round on the routed database,-39.4 (sign-off),n/a,met (sign-off),0,0 (router),not counted,not counted,2026-12-26-tile-route.rst
+tile-eco-2,bru_tile,second ECO round and sign-off,-48.5 (sign-off),-198.2,+7.3 (sign-off),0,0 (router and sign-off drc),6378,42962,2026-12-26-tile-route.rst
