@@ -101,7 +101,7 @@ open has not run yet.
      - moderate
      - The split is 2.5% for the top and 0.5% for the tile, bumps feed as points on the M9 straps under
        each pad, and the M8 and M9 straps are widest over the SRAM columns.
-     - ``signoff`` ir: the tile passes with 0.40% (run ``tile-route-2``); the top is not routed yet
+     - ``signoff`` ir: the tile passes with 0.34% (run ``tile-eco-2``); the top is not routed yet
        (open)
    * - S1
      - An unscaled inverse in 30-bit fields needs an LSB near 2^16 torus units from its first stage,

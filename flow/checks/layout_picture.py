@@ -30,7 +30,6 @@ view.set_config("background-color", "#ffffff")
 view.load_layout(args.gds, False)
 view.max_hier()
 view.clear_layers()
-layout = view.cellview(0).layout()
 for index, metal in enumerate(sorted(METALS)):
     if index + 1 > args.top_metal:
         continue

@@ -43,7 +43,7 @@ foreach pin [get_pins -of_objects [all_registers] -filter "direction == input"] 
   foreach iterm [$net getITerms] {
     set driver [$iterm getInst]
     if {![$iterm isOutputSignal] || ![string match BUF* [[$driver getMaster] getName]]} continue
-    if {[$driver getName] in $resized} continue
+    if {[$driver getMaster] eq $clock_buffer || [$driver getName] in $resized} continue
     $driver swapMaster $clock_buffer
     lappend resized [$driver getName]
   }

@@ -27,6 +27,16 @@ proc port_net {block name} {
   return $net
 }
 
+# Remove the tie cells that drive a net, and the net once nothing is left on it.
+proc drop_ties {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$iterm getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+}
+
 # Hang an output port on the chain's last stage. The flow has by then put a buffer on every output port, which a
 # tie cell holds for a scan port, so the buffer takes the chain's net and the tie goes. A port without a buffer
 # gets one, since the last stage's net also feeds its functional loads.
@@ -42,23 +52,11 @@ proc drive_port {block name net} {
       set held [$input getNet]
       $input disconnect
       $input connect $net
-      if {$held eq "NULL"} return
-      foreach tie [$held getITerms] {
-        if {[$tie isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$tie getInst] getMaster] getName]]} {
-          odb::dbInst_destroy [$tie getInst]
-        }
-      }
-      if {![llength [$held getITerms]] && ![llength [$held getBTerms]]} { odb::dbNet_destroy $held }
+      if {$held ne "NULL"} { drop_ties $held }
       return
     }
     $bterm disconnect
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
+    drop_ties $old
   }
   set label [string map {[ _ ] {}} $name]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${label}_buffer"]
