@@ -7,13 +7,13 @@ OUT := build/signoff-only
 $(shell mkdir -p build/unit)
 
 .PHONY: unit-tile unit-key-buffer unit-decomposer unit-ciphertext unit-register-port xcheck
-.PHONY: test ci model-check vectors bench-top bench-tile unit-benches tile-place early-tile \
+.PHONY: test ci model-check proof vectors bench-top bench-tile unit-benches tile-place early-tile \
 	top-synth early-top floorplan-check signoff views tile-views pictures-routed picture-tile clean
 
 # CI
 test: ci
 
-ci: model-check bench-top bench-tile tile-place early-tile top-synth early-top
+ci: model-check proof bench-top bench-tile tile-place early-tile top-synth early-top
 
 # MODELS
 model-check:
@@ -62,6 +62,14 @@ unit-register-port:
 		$(UNIT)/register_port/Vbru_register_port_tb +verilator+seed+$$seed +verilator+rand+reset+2 \
 			| tee -a $(UNIT)-register-port.log | grep -q "BENCH PASS" || exit 1; \
 	done
+
+# STAGING PROOF
+# The key buffer's staging bound and its open port entry, proved for any read pattern.
+proof:
+	rm -rf build/proof && mkdir -p build/proof
+	cp tb/key_buffer/staging_proof.sby build/proof/
+	cd build/proof && sed -i 's|^\.\./\.\./|$(CURDIR)/|; s|^staging_proof.sv|$(CURDIR)/tb/key_buffer/staging_proof.sv|' staging_proof.sby && \
+		sby -f staging_proof.sby > sby.log 2>&1; tail -1 sby.log; grep -q "DONE (PASS" sby.log
 
 # FOUR-STATE RESET CHECK
 xcheck:

@@ -262,6 +262,18 @@ open has not run yet.
      - The synchronized core reset, one register, opens every clock gate across the top, and with
        the gate's clock a branch ahead of its registers the enables miss setup by up to 353 ps.
      - serious
-     - Open. A reset register in each unit, with the port gating held until every unit's copy has
-       fallen, so that no port accepts a transfer while a unit is still in reset.
-     - run ``top-cts-2`` (open)
+     - Fixed in the RTL. Each unit (and each of the feeder's paths, trackers and slices) takes the
+       synchronized reset through a register of its own, and its outputs stay gated until that copy
+       falls, so that no port accepts a transfer while a unit is still in reset. The units now leave
+       reset one cycle after the synchronizer, with the first tile.
+     - bench runs ``resets`` and ``core_reset_rejoin`` with the one-cycle-longer reset; run
+       ``top-cts-4`` (open)
+   * - D7
+     - ``key_valid`` gated the key buffer's eight staging entries. The port's budget of 470 ps from
+       the mean clock arrival, with the gates clocked about 200 ps before their registers, left about
+       150 ps for the port's fanout to the gates: -700 ps in the flow's estimate after the tree.
+     - serious
+     - Fixed in the RTL. The entry at the port is written in every cycle in which it is free, so
+       that only registers feed the staging gates; a word that is not kept is written over later.
+     - staging proof (a beat on the port always finds its entry free, seen to fail when the entry
+       closes at four held beats); key buffer unit bench; bench runs ``key_stalls`` and ``workload``

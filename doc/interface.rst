@@ -360,8 +360,9 @@ Resets
 ------
 
 Each reset pin is synchronized on both edges to its own clock by two flip-flops, so a reset takes
-effect two cycles after its pin falls and ends two cycles after it rises. Its clock must run during
-the reset. In test mode the synchronizers are bypassed. The table below gives the minimum length of
+effect at the ports two cycles after its pin falls and ends two cycles after it rises. Each unit of
+the core and the first tile register the synchronized core reset once more, so they are held in reset
+one cycle longer, and the later tiles one further cycle each. Its clock must run during the reset. In test mode the synchronizers are bypassed. The table below gives the minimum length of
 each reset, which covers the synchronizer, the row-bus registers that carry the reset to the last
 tile, and the handshake synchronizers.
 
@@ -385,8 +386,10 @@ tile, and the handshake synchronizers.
 
 While ``rst_n`` is asserted (from two cycles after the pin falls), ``key_ready``, ``ct_in_ready``
 and ``ct_out_valid`` are 0, beats on the key and ciphertext streams are not taken, and register
-accesses are not served. A register access that is pending when the core reset ends is served
-then. ``key_ready`` and ``ct_in_ready`` rise in the first cycle after the reset ends.
+accesses are not served. They stay 0 for one cycle more while the units' own copies of the reset
+fall, so ``key_ready`` and ``ct_in_ready`` rise in the first cycle after the units leave reset, three
+cycles after the pin rises. A register access that is pending when the core reset ends is served
+then.
 
 A ``reg_rst_n`` reset alone leaves the core running. A write whose request the core has already seen
 is performed even if the register port is reset before its acknowledge, and a request that the core

@@ -410,7 +410,10 @@ The ring holds 1,024 beats. Beat n of a pass (counted from its marker) lives at 
 macro (slot + (slot >> 9)) & 3 at row slot >> 2. The skew by slot >> 9 puts the two digits of a
 multiply-accumulate pair, 512 beats apart, into different macros. A row in its multiply-accumulate
 reads two beats a cycle, and an arriving beat is written in the cycle after it arrives unless one of
-those reads takes its macro, in which case it waits in an eight-entry staging queue. The cycle model saw
+those reads takes its macro, in which case it waits in an eight-entry staging queue. The beat on the
+port goes straight into the queue's next free entry, which is written in every cycle in which it is
+free, so that the key port reaches no clock gate; the staging proof shows that a beat always finds it
+free. The cycle model saw
 at most three beats waiting. ``key_ready`` is high while the slots of the next five beats are free and
 five staging entries are empty.
 
@@ -687,7 +690,9 @@ Clocks, resets and modes
   in the setup window of their receivers, and the shared key source would then miscount a beat.
   ``test_mode`` bypasses the synchronizers.
 * Every ready, valid and acknowledge output is gated by its domain's synchronized reset, and the reset
-  opens every clock gate so that gated registers see it.
+  opens every clock gate so that gated registers see it. Each unit takes the synchronized core reset
+  through a register of its own, so that its reset fanout and the clock-gate enables start inside the
+  unit; the units' outputs stay gated until that copy falls, one cycle after the synchronizer's.
 * The only crossings are the register handshake (request and acknowledge levels through ``bru_sync``).
   The address and write data are held from the request until it falls, and the core uses them only
   while the synchronized request is high, also while a ``TABLE_DATA_LO`` read waits for its table

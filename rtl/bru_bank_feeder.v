@@ -73,6 +73,15 @@ module bru_bank_feeder (
   input  wire [2*128-1:0]           key_read_data;     // bits 63:60 of each half are spare
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The unit registers the synchronized reset once more, so that its fanout and the clock-gate
+  // enables that it opens start from a register inside the unit (design review D6). Every unit
+  // and the first tile leave reset in the same cycle.
+  reg unit_reset;
+
+  always @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   // ROW TRACKERS
   wire [2*4*DESC_WIDTH-1:0] read_taps;         // tile 4 * row + q
   wire [2*4*DESC_WIDTH-1:0] field_taps;
@@ -286,7 +295,7 @@ module bru_bank_feeder (
       assign register_grant[table_index] = register_request & (register_table == table_index) & ~table_read[table_index];
 
       always @(posedge clk) begin
-        if (reset)
+        if (unit_reset)
           table_enable_q[table_index] <= 1'b0;
         else
           table_enable_q[table_index] <= table_read[table_index] | register_grant[table_index];
@@ -323,7 +332,7 @@ module bru_bank_feeder (
   end
 
   always @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       key_valid_q <= 2'b00;
     else
       key_valid_q <= key_request;

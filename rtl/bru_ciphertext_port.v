@@ -29,6 +29,15 @@ module bru_ciphertext_port (
     output [10:0] mask_value
 );
 
+// The unit registers the synchronized reset once more, so that its fanout and the clock-gate
+// enables that it opens start from a register inside the unit (design review D6). Every unit
+// and the first tile leave reset in the same cycle.
+reg unit_reset;
+
+always @(posedge clk) begin
+    unit_reset <= reset;
+end
+
 // Radix-4 long division, {quotient[7:0], remainder}
 function [9:0] divide_by_three;
     input [9:0] dividend;
@@ -64,11 +73,11 @@ wire taking = ct_in_valid & ct_in_ready;
 wire last_beat = beat_count[10] & (coefficient_count + 10'd3 >= steps);
 wire write_clock;
 
-assign ct_in_ready = load_enable & ~last_taken & ~loaded_level & ~unloading_level & ~reset;
+assign ct_in_ready = load_enable & ~last_taken & ~loaded_level & ~unloading_level & ~unit_reset;
 assign loaded = loaded_level;
 
 always @(posedge clk) begin
-    if (reset | (taking & last_beat)) begin
+    if (unit_reset | (taking & last_beat)) begin
         beat_count <= 11'd0;
     end else if (taking) begin
         beat_count <= beat_count + 11'd1;
@@ -76,7 +85,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset | (taking & last_beat)) begin
+    if (unit_reset | (taking & last_beat)) begin
         coefficient_count <= 10'd0;
     end else if (taking & beat_count[10]) begin
         coefficient_count <= coefficient_count + 10'd3;
@@ -85,7 +94,7 @@ end
 
 // loaded rises after the last beat has been written, so the macros are complete when it is seen.
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         last_taken <= 1'b0;
     end else begin
         last_taken <= taking & last_beat;
@@ -93,7 +102,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         loaded_level <= 1'b0;
     end else if (last_taken) begin
         loaded_level <= 1'b1;
@@ -103,7 +112,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         write_pending <= 1'b0;
     end else begin
         write_pending <= taking;
@@ -147,12 +156,12 @@ wire queue_0_clock;
 wire queue_1_clock;
 wire queue_2_clock;
 
-assign ct_out_valid = (queue_count != 2'd0) & ~reset;
+assign ct_out_valid = (queue_count != 2'd0) & ~unit_reset;
 assign ct_out_data = queue_0;
 assign unloading = unloading_level;
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         unloading_level <= 1'b0;
     end else if (unload & ~unloading_level) begin
         unloading_level <= 1'b1;
@@ -162,7 +171,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         read_count <= 11'h400;
     end else if (unload & ~unloading_level) begin
         read_count <= 11'd0;
@@ -172,7 +181,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         returning <= 1'b0;
         queue_count <= 2'd0;
     end else begin
@@ -266,7 +275,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset | mask_load) begin
+    if (unit_reset | mask_load) begin
         mask_stale <= 1'b1;
     end else if (mask_read) begin
         mask_stale <= 1'b0;
@@ -280,7 +289,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         reading <= 1'b0;
         kept_word <= 34'd0;
     end else begin

@@ -23,6 +23,15 @@ module bru_decomposer #(
     input [255:0] acc_rdata
 );
 
+// The unit registers the synchronized reset once more, so that its fanout and the clock-gate
+// enables that it opens start from a register inside the unit (design review D6). Every unit
+// and the first tile leave reset in the same cycle.
+reg unit_reset;
+
+always @(posedge clk) begin
+    unit_reset <= reset;
+end
+
 localparam MODE_ADD_BACK = 2'd0;
 localparam MODE_FOLD = 2'd1;
 localparam STAGES = 7;
@@ -53,7 +62,7 @@ wire fold = pass_mode == MODE_FOLD;
 wire [8:0] last_count = add_back ? ADD_BACK_END : fold ? FOLD_END : COPY_BACK_END;
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         active <= 1'b0;
     end else if (launch) begin
         active <= 1'b1;
@@ -63,7 +72,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset | launch) begin
+    if (unit_reset | launch) begin
         count <= 9'd0;
     end else if (active) begin
         count <= count + 9'd1;
@@ -71,7 +80,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         pass_mode <= MODE_ADD_BACK;
         pass_add <= 1'b0;
         pass_mask <= 11'd0;
@@ -95,7 +104,7 @@ reg [8*STAGES-1:0] stage_index;
 
 // A new pass clears what is left of the last one, whose later stages it never used.
 always @(posedge clk) begin
-    if (reset | launch) begin
+    if (unit_reset | launch) begin
         stage_valid <= {STAGES{1'b0}};
     end else begin
         stage_valid <= {stage_valid[STAGES-1:1], read_valid};
@@ -264,7 +273,7 @@ reg macro_read;
 reg [7:0] macro_address;
 
 always @(posedge clk) begin
-    if (reset | launch) begin
+    if (unit_reset | launch) begin
         macro_write <= 1'b0;
         macro_read <= 1'b0;
     end else begin

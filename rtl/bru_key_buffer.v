@@ -26,6 +26,15 @@ module bru_key_buffer (
     output [63:0] table_wdata
 );
 
+// The unit registers the synchronized reset once more, so that its fanout and the clock-gate
+// enables that it opens start from a register inside the unit (design review D6). Every unit
+// and the first tile leave reset in the same cycle.
+reg unit_reset;
+
+always @(posedge clk) begin
+    unit_reset <= reset;
+end
+
 localparam DEPTH = 8;             // staging entries
 localparam WORD_BITS = 124;       // beat bits 125:64 and 61:0
 
@@ -41,7 +50,7 @@ reg arrived_in_use;
 reg [10:0] arrived_last_lap;      // 3 * steps - 1, the last 1,024-beat lap of a pass
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         arrived <= 1'b0;
     end else begin
         arrived <= key_valid;
@@ -83,7 +92,7 @@ wire taking_pass_next = join_marker | (taking_pass & ~last_beat);
 wire dropping_next = pass_marker ? ~arrived_join : dropping;
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         taking_pass <= 1'b0;
     end else begin
         taking_pass <= taking_pass_next;
@@ -91,7 +100,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         dropping <= 1'b1;
     end else begin
         dropping <= dropping_next;
@@ -100,7 +109,7 @@ end
 
 // Passes are whole laps, so a new pass starts at slot 0 and the slot sequence runs on across passes.
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         received <= 21'd0;
     end else if (join_marker) begin
         received <= 21'd1;
@@ -110,7 +119,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         receive_lap <= 1'b0;
     end else if (ring_arrival & (&received[9:0])) begin
         receive_lap <= ~receive_lap;
@@ -124,7 +133,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         taking_table <= 1'b0;
     end else if (table_marker) begin
         taking_table <= 1'b1;
@@ -134,7 +143,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         table_beats <= 7'd0;
     end else if (table_arrival) begin
         table_beats <= table_beats + 7'd1;
@@ -164,6 +173,11 @@ wire pop = ring_write | table_pop;
 wire [3:0] used_kept = used + {3'd0, keep};
 wire [3:0] used_popped = used_kept - 4'd1;
 wire [3:0] used_next = pop ? used_popped : used_kept;
+// The entry at the port takes the port's word in every cycle in which it is free, so that no port
+// input reaches the clock gates; a word that is not kept is written over in a later cycle. The
+// entry is free unless all eight entries hold kept beats. The staging proof shows that a beat on
+// the port always finds it free.
+wire port_free = ~used_kept[3];
 
 genvar entry;
 generate
@@ -173,7 +187,7 @@ generate
 
         bru_clock_gate u_gate (
             .clk(clk),
-            .enable(key_valid & (port_entry == entry)),
+            .enable(port_free & (port_entry == entry)),
             .test_enable(test_enable),
             .gated_clk(entry_clk)
         );
@@ -208,7 +222,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         head <= 3'd0;
         tail <= 3'd0;
         used <= 4'd0;
@@ -225,7 +239,7 @@ end
 // windows open at a time, and one lap ends before the next begins. A window index, a lap parity and
 // sixteen mask bits a quarter therefore give the state of every slot exactly, in 88 flops instead of
 // one bit a slot. The reads are registered first, which keeps the trackers off the read inputs.
-wire [1:0] read_live = read_valid & {2{~reset}};
+wire [1:0] read_live = read_valid & {2{~unit_reset}};
 wire [9:0] read_slot_0 = read_beat[9:0];
 wire [9:0] read_slot_1 = read_beat[30:21];
 reg [1:0] freed_valid;
@@ -270,7 +284,7 @@ wire [6:0] receive_window = received[9:3];
 wire [7:0] receive_free;
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         following_window <= 7'd1;
         following_lap <= 1'b0;
     end else if (pass_beat & (&received[2:0])) begin
@@ -307,7 +321,7 @@ reg [7:0] ahead_free;
 reg ahead_moved;                  // received has moved on by one since
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         ahead_free <= 8'hff;
         ahead_moved <= 1'b0;
     end else begin
@@ -344,7 +358,7 @@ wire ready_quiet = queue_quiet & (dropping_next | room_quiet);
 wire ready_beat = queue_beat & (dropping_next | room_beat);
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         ready <= 1'b1;
     end else if (key_valid) begin
         ready <= ready_beat;
@@ -353,7 +367,7 @@ always @(posedge clk) begin
     end
 end
 
-assign key_ready = ready & ~reset;
+assign key_ready = ready & ~unit_reset;
 
 // RING WRITE
 
@@ -371,7 +385,7 @@ wire [3:0] read_hit_1 = {3'd0, read_live[1]} << read_macro_1;
 wire [3:0] macro_read = read_hit_0 | read_hit_1;
 
 // write unless the macro is read
-wire write_waiting = ~reset & head_valid & ~head_table;
+wire write_waiting = ~unit_reset & head_valid & ~head_table;
 wire [3:0] write_target = {3'd0, write_waiting} << write_macro;
 wire [3:0] macro_write = write_target & ~macro_read;
 
@@ -383,7 +397,7 @@ wire [127:0] ring_word = {4'd0, head_word[121:62], 4'd0, head_word[59:0]};
 (* keep *) wire [9:0] write_slot_next = write_slot + 10'd1;
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         write_slot <= 10'd0;
     end else if (ring_write) begin
         write_slot <= write_slot_next;
@@ -395,7 +409,7 @@ end
 (* keep *) wire [20:0] written_next = pass_live ? written + 21'd1 : 21'd1;
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         written <= 21'd0;
         pass_live <= 1'b0;
     end else if (ring_write) begin
@@ -405,7 +419,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         pass_started <= 1'b0;
     end else begin
         pass_started <= ring_write & ~pass_live;
@@ -414,7 +428,7 @@ end
 
 assign beats_written = written;
 assign pass_active = pass_live;
-assign pass_start = pass_started & ~reset;
+assign pass_start = pass_started & ~unit_reset;
 
 // RING MACROS
 
@@ -456,13 +470,13 @@ reg [63:0] table_word;
 reg table_loaded;
 wire table_clk;
 
-wire table_go = ~reset & head_valid & head_table;
+wire table_go = ~unit_reset & head_valid & head_table;
 wire [63:0] table_next_word = table_half ? {2'd0, head_word[123:62]} : {2'd0, head_word[61:0]};
 
 assign table_pop = table_go & table_half;
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         table_half <= 1'b0;
     end else if (table_go) begin
         table_half <= ~table_half;
@@ -470,7 +484,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         table_writing <= 1'b0;
     end else begin
         table_writing <= table_go;
@@ -478,7 +492,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         table_address <= 8'd0;
     end else if (table_writing) begin
         table_address <= table_address + 8'd1;
@@ -497,7 +511,7 @@ always @(posedge table_clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         table_loaded <= 1'b0;
     end else if (table_writing & (&table_address)) begin
         table_loaded <= 1'b1;
@@ -505,8 +519,8 @@ always @(posedge clk) begin
 end
 
 assign table_valid = table_loaded;
-assign table_enable = table_writing & ~reset;
-assign table_write = table_writing & ~reset;
+assign table_enable = table_writing & ~unit_reset;
+assign table_write = table_writing & ~unit_reset;
 assign table_addr = table_address;
 assign table_wdata = table_word;
 

@@ -18,6 +18,15 @@ module bru_register_port (
     input [31:0] access_rdata
 );
 
+// The unit registers the synchronized reset once more, so that its fanout and the clock-gate
+// enables that it opens start from a register inside the unit (design review D6). Every unit
+// and the first tile leave reset in the same cycle.
+reg unit_core_reset;
+
+always @(posedge clk) begin
+    unit_core_reset <= core_reset;
+end
+
 // REGISTER CLOCK DOMAIN
 
 reg request_level;
@@ -109,7 +118,7 @@ reg access_served;
 // An access stays pending while access_wait is high, and it is performed and acknowledged in the first cycle without it.
 wire access_done = access_valid & ~access_wait;
 
-assign access_valid = request_synced & ~access_served & ~core_reset;
+assign access_valid = request_synced & ~access_served & ~unit_core_reset;
 assign access_write = held_write;
 assign access_addr = held_addr;
 assign access_wdata = held_wdata;
@@ -119,13 +128,13 @@ assign access_wdata = held_wdata;
 always @(posedge clk) begin
     if (~request_synced) begin
         access_served <= 1'b0;
-    end else if (access_done | (core_reset & register_reset_synced)) begin
+    end else if (access_done | (unit_core_reset & register_reset_synced)) begin
         access_served <= 1'b1;
     end
 end
 
 always @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_core_reset) begin
         acknowledge_level <= 1'b0;
     end else begin
         acknowledge_level <= request_synced & (access_served | access_done);

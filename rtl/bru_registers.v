@@ -66,6 +66,15 @@ module bru_registers (
   input  wire        table_written;            // a table load writes the tables in this cycle
   input  wire [8*64-1:0] table_rdata;
 
+  // The unit registers the synchronized reset once more, so that its fanout and the clock-gate
+  // enables that it opens start from a register inside the unit (design review D6). Every unit
+  // and the first tile leave reset in the same cycle.
+  reg unit_reset;
+
+  always @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   // WRITABLE REGISTERS
   reg        join_q;
   reg [9:0]  steps_q;
@@ -78,7 +87,7 @@ module bru_registers (
   wire steps_allowed = (access_wdata[9:0] != 10'd0) & (access_wdata[9:0] <= MOST_STEPS) & (access_wdata[31:10] == 22'd0);
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       join_q      <= 1'b0;
       steps_q     <= MOST_STEPS;
       table_index <= 11'd0;
@@ -101,7 +110,7 @@ module bru_registers (
   reg [63:0] table_data;
   reg [31:0] table_high;
 
-  wire stale   = reset | write_index | table_written;
+  wire stale   = unit_reset | write_index | table_written;
   wire arrives = flight[1];
 
   always @(posedge clk) begin
@@ -126,7 +135,7 @@ module bru_registers (
   wire read_low = access_done & ~access_write & (access_addr == ADDRESS_TABLE_DATA_LO);
 
   always @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       table_high <= 32'd0;
     else if (read_low)
       table_high <= table_data[63:32];

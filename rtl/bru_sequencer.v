@@ -76,6 +76,15 @@ module bru_sequencer (
   output wire [15:0] step_cycles;
   output wire [31:0] done_count;
 
+  // The unit registers the synchronized reset once more, so that its fanout and the clock-gate
+  // enables that it opens start from a register inside the unit (design review D6). Every unit
+  // and the first tile leave reset in the same cycle.
+  reg unit_reset;
+
+  always @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   // PASS BOOKKEEPING
   reg       pass_pending;
   reg [9:0] pending_steps;
@@ -103,7 +112,7 @@ module bru_sequencer (
   wire step_edge  = launch | next_step | closing;
 
   always @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       pass_pending <= 1'b0;
     else if (pass_start)
       pass_pending <= 1'b1;
@@ -118,7 +127,7 @@ module bru_sequencer (
 
   // LIFE CYCLE
   always @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       state <= IDLE;
     else if (launch | next_step)
       state <= ADD;
@@ -145,7 +154,7 @@ module bru_sequencer (
 
   // Step 0 reads its first word two cycles after the launch, and that cycle counts as even.
   always @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       odd <= 1'b0;
     else if (launch)
       odd <= 1'b1;
@@ -154,7 +163,7 @@ module bru_sequencer (
   end
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       pass_begin <= 1'b0;
       consume    <= 1'b0;
       unload     <= 1'b0;
@@ -184,7 +193,7 @@ module bru_sequencer (
   end
 
   always @(posedge clk) begin
-    if (reset | launch)
+    if (unit_reset | launch)
       all_written <= 1'b0;
     else if (beats_written >= {total_kilo, 10'd0})
       all_written <= 1'b1;
@@ -197,21 +206,21 @@ module bru_sequencer (
 
   bru_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      ((state != IDLE) | launch | reset),
+    .enable      ((state != IDLE) | launch | unit_reset),
     .test_enable (test_enable),
     .gated_clk   (count_clk)
   );
 
   bru_clock_gate u_edge_gate (
     .clk         (clk),
-    .enable      (step_edge | reset),
+    .enable      (step_edge | unit_reset),
     .test_enable (test_enable),
     .gated_clk   (edge_clk)
   );
 
   bru_clock_gate u_done_gate (
     .clk         (clk),
-    .enable      (finish | reset),
+    .enable      (finish | unit_reset),
     .test_enable (test_enable),
     .gated_clk   (done_clk)
   );
@@ -221,14 +230,14 @@ module bru_sequencer (
   reg [31:0] done_count_q;
 
   always @(posedge count_clk) begin
-    if (reset | step_edge)
+    if (unit_reset | step_edge)
       step_time <= 16'd1;
     else if (step_time != 16'hFFFF)
       step_time <= step_time + 16'd1;
   end
 
   always @(posedge edge_clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       step_index <= 10'd0;
       kilo       <= 11'd0;
     end else if (launch) begin
@@ -241,14 +250,14 @@ module bru_sequencer (
   end
 
   always @(posedge edge_clk) begin
-    if (reset)
+    if (unit_reset)
       step_cycles_q <= 16'd0;
     else if (~launch)
       step_cycles_q <= step_time;
   end
 
   always @(posedge done_clk) begin
-    if (reset)
+    if (unit_reset)
       done_count_q <= 32'd0;
     else
       done_count_q <= done_count_q + 32'd1;
@@ -271,7 +280,7 @@ module bru_sequencer (
   assign window_grant[1] = window_request[1] & handover_free & ~window_request[0];
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       owner_valid <= 1'b0;
       owner_row   <= 1'b0;
     end else if (|window_grant) begin
@@ -283,7 +292,7 @@ module bru_sequencer (
   end
 
   always @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       release_count <= 4'd0;
     else if (|window_last)
       release_count <= 4'd11;

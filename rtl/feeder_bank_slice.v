@@ -40,12 +40,21 @@ module feeder_bank_slice (
   output wire [2*8-1:0]   sram_addr;
   output reg  [127:0]     sram_wdata;
 
+  // The unit registers the synchronized reset once more, so that its fanout and the clock-gate
+  // enables that it opens start from a register inside the unit (design review D6). Every unit
+  // and the first tile leave reset in the same cycle.
+  reg unit_reset;
+
+  always @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   // READ REGISTERS
   reg [1:0]     read_q;
   reg [2*8-1:0] read_row_q;
 
   always @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       read_q <= 2'b00;
     else
       read_q <= read;

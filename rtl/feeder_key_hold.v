@@ -8,12 +8,21 @@ module feeder_key_hold (
   output wire [59:0] held
 );
 
+  // The unit registers the synchronized reset once more, so that its fanout and the clock-gate
+  // enables that it opens start from a register inside the unit (design review D6). Every unit
+  // and the first tile leave reset in the same cycle.
+  reg unit_reset;
+
+  always @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   // Only one row multiplies at a time, so the two rows' tiles of one position share the hold.
   wire hold_clk;
 
   bru_clock_gate u_gate (
     .clk         (clk),
-    .enable      (shift | reset),
+    .enable      (shift | unit_reset),
     .test_enable (test_enable),
     .gated_clk   (hold_clk)
   );

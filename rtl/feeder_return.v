@@ -23,6 +23,15 @@ module feeder_return (
   output wire [4*11-1:0]           lane_addr;   // {tile, letter, row} within the row
   output wire [4*124-1:0]          lane_word;
 
+  // The unit registers the synchronized reset once more, so that its fanout and the clock-gate
+  // enables that it opens start from a register inside the unit (design review D6). Every unit
+  // and the first tile leave reset in the same cycle.
+  reg unit_reset;
+
+  always @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   // The return register takes a word at i + 9 + 2q and drives the bank slices in i + 10 + 2q, the
   // cycle of the SRAM write. The row bit of the bank address is the row's own, and bits 127:124
   // of a returned word are 0, so neither is kept.
@@ -39,13 +48,13 @@ module feeder_return (
 
       bru_clock_gate u_gate (
         .clk         (clk),
-        .enable      (incoming[`RETURN_VALID] | reset),
+        .enable      (incoming[`RETURN_VALID] | unit_reset),
         .test_enable (test_enable),
         .gated_clk   (return_clk)
       );
 
       always @(posedge clk) begin
-        if (reset)
+        if (unit_reset)
           return_valid <= 1'b0;
         else
           return_valid <= incoming[`RETURN_VALID];

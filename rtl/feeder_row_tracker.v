@@ -26,6 +26,15 @@ module feeder_row_tracker (
   output wire [4*DESC_WIDTH-1:0]     read_taps;   // tile q at 34q
   output wire [4*DESC_WIDTH-1:0]     field_taps;
 
+  // The unit registers the synchronized reset once more, so that its fanout and the clock-gate
+  // enables that it opens start from a register inside the unit (design review D6). Every unit
+  // and the first tile leave reset in the same cycle.
+  reg unit_reset;
+
+  always @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   // PENDING ROUND
   // A job arrives 19 cycles before its lockstep time. A round's entry opens 8 cycles later, and
   // a window's at once, with its lane slots.
@@ -38,7 +47,7 @@ module feeder_row_tracker (
   wire round_opens   = pending_valid & (pending_count == 3'd0);
 
   always @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       pending_valid <= 1'b0;
     else if (round_arrives)
       pending_valid <= 1'b1;
@@ -70,7 +79,7 @@ module feeder_row_tracker (
   reg [2*JOB_WIDTH-1:0]   job;
 
   always @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       next_entry <= 1'b0;
     else if (opens)
       next_entry <= ~next_entry;
@@ -85,7 +94,7 @@ module feeder_row_tracker (
       wire [4:0] last    = window ? WINDOW_END : ROUND_END;
 
       always @(posedge clk) begin
-        if (reset)
+        if (unit_reset)
           active[entry] <= 1'b0;
         else if (loading)
           active[entry] <= 1'b1;
@@ -118,7 +127,7 @@ module feeder_row_tracker (
   reg [2*DATA_WIDTH*(TAPS-1)-1:0] line;
 
   always @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       line_active <= {2*(TAPS-1){1'b0}};
     else
       line_active <= {line_active[2*(TAPS-2)-1:0], active};
@@ -129,7 +138,7 @@ module feeder_row_tracker (
 
   bru_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      ((|active) | (|line_active) | reset),
+    .enable      ((|active) | (|line_active) | unit_reset),
     .test_enable (test_enable),
     .gated_clk   (line_clk)
   );

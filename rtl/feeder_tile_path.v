@@ -43,13 +43,22 @@ module feeder_tile_path (
   input  wire [1:0]            lane_part;      // which 32 bits of the lane word this slot carries
   output reg  [SLOT_WIDTH-1:0] slot;           // cycle i
 
+  // The unit registers the synchronized reset once more, so that its fanout and the clock-gate
+  // enables that it opens start from a register inside the unit (design review D6). Every unit
+  // and the first tile leave reset in the same cycle.
+  reg unit_reset;
+
+  always @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   // SRAM CYCLE
   reg [1:0] word_source_read;
   reg [1:0] coef_source_read;
   reg [2:0] flags_read;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       word_source_read <= 2'd0;
       coef_source_read <= 2'd0;
     end else begin
@@ -69,7 +78,7 @@ module feeder_tile_path (
   reg [2:0] flags_data;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       word_source_data <= 2'd0;
       coef_source_data <= 2'd0;
     end else begin
@@ -115,7 +124,7 @@ module feeder_tile_path (
 
   bru_clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (lane_first | reset),
+    .enable      (lane_first | unit_reset),
     .test_enable (test_enable),
     .gated_clk   (lane_clk)
   );
@@ -156,7 +165,7 @@ module feeder_tile_path (
 
   bru_clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (fields[`SLOT_VALID] | reset),
+    .enable      (fields[`SLOT_VALID] | unit_reset),
     .test_enable (test_enable),
     .gated_clk   (slot_clk)
   );
@@ -167,7 +176,7 @@ module feeder_tile_path (
   reg [SLOT_WIDTH-1:0] slot_inverted;
 
   always @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       slot_valid <= 1'b0;
     else
       slot_valid <= fields[`SLOT_VALID];

@@ -11,6 +11,15 @@ module key_quarter #(
     output reg [15:0] mask        // slots read in window base (7:0) and base + 1 (15:8)
 );
 
+// The unit registers the synchronized reset once more, so that its fanout and the clock-gate
+// enables that it opens start from a register inside the unit (design review D6). Every unit
+// and the first tile leave reset in the same cycle.
+reg unit_reset;
+
+always @(posedge clk) begin
+    unit_reset <= reset;
+end
+
 wire [9:0] slot_0 = read_slots[9:0];
 wire [9:0] slot_1 = read_slots[19:10];
 wire [4:0] next_base = base + 5'd1;
@@ -31,7 +40,7 @@ wire window_done = &marked[7:0];
 // WINDOW ADVANCE
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
         lap <= 1'b0;
         base <= 5'd0;
         mask <= 16'd0;

@@ -43,6 +43,15 @@ module sequencer_row_program (
   output reg         job_mac;
   output reg  [9:0]  job_info;
 
+  // The unit registers the synchronized reset once more, so that its fanout and the clock-gate
+  // enables that it opens start from a register inside the unit (design review D6). Every unit
+  // and the first tile leave reset in the same cycle.
+  reg unit_reset;
+
+  always @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   // PROGRAM STATE
   reg       running;
   reg [1:0] segment;                           // forward pairs 0 to 2, then the inverse rounds
@@ -82,7 +91,7 @@ module sequencer_row_program (
   wire [9:0] window_info = {3'b000, segment, index};
 
   always @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       job_valid <= 1'b0;
     else
       job_valid <= decide_round | decide_window;
@@ -97,7 +106,7 @@ module sequencer_row_program (
 
   // SEQUENCE
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       running <= 1'b0;
       segment <= 2'd0;
       windows <= 1'b0;
@@ -124,7 +133,7 @@ module sequencer_row_program (
   end
 
   always @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       wait_count <= 5'd0;
     else if (decide_round)
       wait_count <= last ? FIRST_WAIT : ROUND_WAIT;
@@ -135,7 +144,7 @@ module sequencer_row_program (
   end
 
   always @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       drain <= 6'd0;
     else if (decide_round & inverse & last)
       drain <= DRAIN;

@@ -218,6 +218,7 @@ module trona_bru_tb;
   // high also wait while the pin is low, since the plan asserts the reset asynchronously.
   logic core_sync_first = 1'b1;
   logic core_sync_second = 1'b1;
+  logic core_units_out = 1'b1;        // each unit's own copy of the synchronized reset, inverted
   bit core_armed = 0;
   bit core_was_in_reset = 0;
   int core_reset_edges = 0;
@@ -238,18 +239,20 @@ module trona_bru_tb;
   bit result_stalled = 0;
   logic [63:0] result_last_data = '0;
 
+  // The synchronized reset takes effect at the ports; the units' copies hold it one cycle longer.
   function automatic bit core_in_reset();
-    return !core_sync_second;
+    return !core_sync_second || !core_units_out;
   endfunction
 
   always @(posedge clk) begin : core_monitor
     bit in_reset;
     bit quiet;
     bit taken;
-    in_reset = !core_sync_second;
+    in_reset = core_in_reset();
     quiet = in_reset || !rst_n;
     core_sync_first <= rst_n;
     core_sync_second <= core_sync_first;
+    core_units_out <= core_sync_second;
     cycle <= cycle + 1;
     if (cycle >= watchdog_limit) fatal($sformatf("watchdog: the run did not finish within %0d cycles", watchdog_limit));
 
@@ -562,12 +565,15 @@ module trona_bru_tb;
   longint step_seen_low [MOST_STEPS];              // STEP changed after this cycle
   longint step_seen_high [MOST_STEPS];             // and before this one
 
+  // Returns a cycle after the pin rises, as the units leave reset a cycle after the synchronizer: a
+  // beat that the source starts then reaches the port in the last cycle of the units' reset.
   task automatic core_reset_pulse(input int cycles);
     @(negedge clk);
     rst_n = 1'b0;
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
     steps_register = RESET_STEPS;
+    @(negedge clk);
   endtask
 
   task automatic register_reset_pulse(input int cycles);
@@ -579,7 +585,7 @@ module trona_bru_tb;
   endtask
 
   task automatic wait_core_out_of_reset();
-    do @(negedge clk); while (!rst_n || !core_sync_second);
+    do @(negedge clk); while (!rst_n || core_in_reset());
   endtask
 
   task automatic wait_register_out_of_reset();
@@ -1079,6 +1085,9 @@ module trona_bru_tb;
         @(negedge clk);
         rst_n = 1'b1;
         steps_register = RESET_STEPS;
+        // The source acts a cycle late, so the table load's marker reaches the port in the first
+        // cycle after the units leave reset, three cycles after the pin rises.
+        @(negedge clk);
         @(negedge clk);
         start_key_job(JOB_TABLE, 0, SOURCE_FULL);
         start_ciphertext(0, 0);

@@ -147,15 +147,23 @@ function automatic void fail(input string message);
     end
 endfunction
 
+// The unit holds its reset input for a cycle in a register of its own, and is in reset while that
+// copy is high.
+logic unit_reset = 1'b1;
+
+always @(posedge clk) begin
+    unit_reset <= reset;
+end
+
 // No beat is taken or offered in reset, and none is taken while a ciphertext is loaded or leaving.
 always @(negedge clk) begin
-    if (reset && (ct_in_ready !== 1'b0 || ct_out_valid !== 1'b0)) begin
+    if (unit_reset && (ct_in_ready !== 1'b0 || ct_out_valid !== 1'b0)) begin
         fail("ready or valid high in reset");
     end
-    if (!reset && ct_in_ready && !(load_enable && !loaded && !unloading)) begin
+    if (!unit_reset && ct_in_ready && !(load_enable && !loaded && !unloading)) begin
         fail($sformatf("ct_in_ready high with load_enable %b, loaded %b, unloading %b", load_enable, loaded, unloading));
     end
-    if (!reset && acc_enable !== 4'd0 && !unloading && !dut.write_pending) begin
+    if (!unit_reset && acc_enable !== 4'd0 && !unloading && !dut.write_pending) begin
         fail("accumulator port driven outside a load or an unload");
     end
 end
@@ -285,6 +293,7 @@ task automatic reset_for(input int length);
     reset = 1'b1;
     repeat (length) @(negedge clk);
     reset = 1'b0;
+    @(negedge clk);
 endtask
 
 // SEQUENCE
@@ -307,6 +316,7 @@ initial begin
     repeat (RESET_CYCLES) @(negedge clk);
     reset = 1'b0;
     steps = first_masks.size();
+    @(negedge clk);
     #(SETTLE_NS);
     if (ct_in_ready !== 1'b1) begin
         fail("ct_in_ready low in the first cycle after the reset");

@@ -278,8 +278,11 @@ initial begin
     read_vectors("decomposer_macro_writes.hex", macro_writes);
     $display("%0d passes, %0d loads, %0d reads, %0d writes, %0d accumulator writes", passes.size(), loads.size(), reads.size(), writes.size(), macro_writes.size());
 
-    wait_cycle(-1);
+    // The unit holds its reset input for a cycle in a register of its own, so the input leads the
+    // vectors' reset by a cycle.
+    wait_cycle(-2);
     reset = 1'b0;
+    wait_cycle(-1);
     checking = 1'b1;
 
     foreach (passes[index]) begin
@@ -308,11 +311,12 @@ initial begin
         // may follow it.
         if (abort != 0) begin
             checking = 1'b0;
-            wait_cycle(pass_start + abort);
+            wait_cycle(pass_start + abort - 1);
             reset = 1'b1;
             @(negedge clk);
+            @(negedge clk);
             checking = 1'b1;
-            repeat (RESET_CYCLES - 1) @(negedge clk);
+            repeat (RESET_CYCLES - 2) @(negedge clk);
             reset = 1'b0;
         end
 

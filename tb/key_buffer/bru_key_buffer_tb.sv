@@ -48,7 +48,10 @@ end
 
 // DESIGN
 
+// The unit holds its reset input for a cycle in a register of its own before it takes effect, so the
+// bench drives that input one cycle ahead of the reset that it models (reset below).
 logic reset = 1'b1;
+logic reset_input = 1'b1;
 logic test_enable = 1'b0;
 logic key_valid = 1'b0;
 logic [127:0] key_data = '0;
@@ -70,7 +73,7 @@ wire [63:0] table_wdata;
 
 bru_key_buffer dut (
     .clk(clk),
-    .reset(reset),
+    .reset(reset_input),
     .test_enable(test_enable),
     .key_valid(key_valid),
     .key_data(key_data),
@@ -231,6 +234,7 @@ logic [1:0] next_read_valid = 2'b00;
 logic [41:0] next_read_beat = '0;
 int next_read_pass [2];
 bit next_reset = 1'b1;
+bit next_reset_input = 1'b1;
 longint reset_from = 0;                     // reset is asserted from this cycle up to reset_until
 longint reset_until = 1 << 30;
 longint source_from = 0;                    // first cycle in which the source may send
@@ -763,6 +767,7 @@ always @(posedge clk) begin : monitor
 
     // PLAN OF THE NEXT CYCLE
     next_reset = cycle + 1 >= reset_from && cycle + 1 < reset_until;
+    next_reset_input = cycle + 2 >= reset_from && cycle + 2 < reset_until;
     ready_history = {ready_history[2:0], key_ready === 1'b1 || in_reset};
     plan_source();
     plan_reads();
@@ -855,6 +860,7 @@ endtask
 
 always @(negedge clk) begin
     reset <= next_reset;
+    reset_input <= next_reset_input;
     key_valid <= next_valid;
     key_data <= next_data;
     key_tag <= next_tag;
@@ -877,9 +883,9 @@ task automatic hold_reset(input int count);
     @(posedge clk);
     #(period_ns / 4.0);
     if (!reset) begin
-        reset_from = cycle + 2;
+        reset_from = cycle + 3;
     end
-    reset_until = cycle + 2 + count;
+    reset_until = cycle + 3 + count;
     while (cycle < reset_until) begin
         @(posedge clk);
     end
@@ -966,7 +972,7 @@ task automatic reset_before_marker(input int kind, input int length);
     item_mode[source_item] = SOURCE_FULL;
     item_rate[source_item] = 100;
     source_gap = 0;
-    reset_from = cycle + 2;
+    reset_from = cycle + 3;
     reset_until = reset_from + length;
     source_from = reset_until;
     marker_after_reset_at = reset_until;

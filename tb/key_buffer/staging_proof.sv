@@ -23,6 +23,7 @@ wire table_write;
 wire [7:0] table_addr;
 wire [63:0] table_wdata;
 wire [3:0] used_next;                       // joined to the design's count by the proof script
+wire port_free;                             // joined to the design's staging write condition
 
 bru_key_buffer dut (
     .clk(clk),
@@ -49,16 +50,20 @@ bru_key_buffer dut (
 
 // SOURCE
 // A beat follows a ready seen in one of the four cycles before, and a unit in reset counts as ready.
+// The unit holds the reset one cycle longer in its own copy, and the harness follows that copy.
 reg [3:0] ready_history = 4'b0000;
-reg started = 1'b0;
+reg [1:0] started = 2'b00;
+reg reset_held = 1'b1;
+wire in_reset = reset | reset_held;
 
 always @(posedge clk) begin
-    ready_history <= {ready_history[2:0], key_ready | reset};
-    started <= 1'b1;
+    ready_history <= {ready_history[2:0], key_ready | in_reset};
+    started <= {started[0], 1'b1};
+    reset_held <= reset;
 end
 
 always @(*) begin
-    if (!started) begin
+    if (!started[1]) begin
         assume(reset);
     end
     if (key_valid) begin
@@ -70,8 +75,10 @@ end
 // The reads are left free, the two of a cycle on one macro included, so the bound holds for any
 // read pattern.
 always @(*) begin
-    if (started && !reset) begin
+    if (started[1] && !in_reset) begin
         assert(used_next + key_valid <= 4'd8);
+        // The staging entry at the port is open to every beat on the port.
+        assert(!key_valid || port_free);
     end
 end
 

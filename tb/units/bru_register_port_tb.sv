@@ -153,6 +153,14 @@ int served_on_release = 0;
 
 // CORE-SIDE MONITOR
 
+// The unit holds the synchronized core reset for a cycle in a register of its own, and is in reset
+// while that copy is high.
+logic unit_core_reset = 1'b1;
+
+always @(posedge clk) begin
+    unit_core_reset <= core_reset;
+end
+
 bit access_valid_last = 1'b0;
 bit access_wait_last = 1'b0;
 bit core_reset_last = 1'b1;
@@ -173,12 +181,12 @@ always @(posedge clk) begin
             waits_seen++;
         end
     end
-    if (checking && access_valid_last && access_wait_last && !access_valid && !core_reset && &request_steady) begin
+    if (checking && access_valid_last && access_wait_last && !access_valid && !unit_core_reset && &request_steady) begin
         fail("waiting access dropped");
     end
     if (checking && access_valid && !access_wait) begin
         served_total++;
-        if (core_reset) begin
+        if (unit_core_reset) begin
             fail("access presented while the core is in reset");
         end
         if (access_valid_last && !access_wait_last) begin
@@ -195,10 +203,10 @@ always @(posedge clk) begin
             fail("request served twice");
         end
     end
-    if (checking && access_valid && core_reset) begin
+    if (checking && access_valid && unit_core_reset) begin
         fail("access presented while the core is in reset");
     end
-    if (checking && expect_service_on_release && core_reset_last && !core_reset) begin
+    if (checking && expect_service_on_release && core_reset_last && !unit_core_reset) begin
         if (!access_valid) begin
             fail("pending request not served in the first cycle after the core reset");
         end
@@ -207,7 +215,7 @@ always @(posedge clk) begin
     end
     access_valid_last <= access_valid;
     access_wait_last <= access_wait;
-    core_reset_last <= core_reset;
+    core_reset_last <= unit_core_reset;
     request_steady <= {request_steady[2:0], csr_req && !reg_reset};
 end
 
@@ -387,11 +395,11 @@ endtask
 
 task automatic wait_core_reset_done();
     #(3 * clk_period_ns);
-    while (core_reset) @(posedge clk);
+    while (core_reset || unit_core_reset) @(posedge clk);
 endtask
 
 task automatic wait_core_reset_asserted();
-    while (!core_reset) @(posedge clk);
+    while (!unit_core_reset) @(posedge clk);
     #0.1;
 endtask
 
