@@ -96,31 +96,30 @@ if {$shift} {
 # CROSSINGS
 # The register port and the core meet only in the request and acknowledge handshake, whose held data settles
 # before the synchronized request is seen, so the crossing is bounded to one core period instead of being timed
-# between unrelated edges. Ports are left out as endpoints, since a port of one clock reaches a port of the other
-# only through the test-mode reset bypass. In shift both clocks come from the tester in phase, so every path
-# between them is timed as it stands, the scan hand-over through the lockup latch among them.
+# between unrelated edges. A port of one clock reaches a port of the other only through the test-mode reset bypass,
+# which the flow's exceptions below and sign-off's case analysis take out. In shift both clocks come from the tester
+# in phase, so every path between them is timed as it stands, the scan hand-over through the lockup latch among
+# them. The crossings name the clocks, not their registers: the flow replaces every flop with its scan twin after
+# reading these constraints, and an exception that listed the flops lost them with the old instances (run
+# top-cts-4, where the bound from the core to the register clock had become a bound from the core to everything).
 if {!$shift} {
-  set register_flops [all_registers -clock reg_clk]
-  set core_flops [all_registers -clock clk]
-  set register_starts [concat $register_flops $csr_inputs]
-  set core_starts [concat $core_flops $key_inputs $stream_inputs]
-  set_max_delay 938 -ignore_clock_latency -from $register_starts -to $core_flops
+  set_max_delay 938 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
   # The same handshake seen from the core side: acknowledge and read data to the register clock.
-  set_max_delay 938 -ignore_clock_latency -from $core_starts -to $register_flops
+  set_max_delay 938 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
   # A crossing has no hold relation between the two clocks, since the synchronizer takes any arrival.
-  set_false_path -hold -from $register_starts -to $core_flops
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
   # The same for the way back.
-  set_false_path -hold -from $core_starts -to $register_flops
-  # Scan data enters the register clock's flops first in chain 0, and only in shift, where both clocks are in
-  # phase. Outside shift the scan enable is low and the register takes its functional input.
-  set_false_path -from [get_ports scan_in*] -to $register_flops
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 }
 if {$mode eq "flow"} {
   # With the test controls free, the reset bypass joins ports of the two clocks. Those paths run only in shift,
   # where sign-off times them with both clocks in phase, so the flow leaves them out.
   set_false_path -from [get_ports {test_mode scan_en rst_n}] -to $csr_outputs
   # Scan enable and test mode reach the register clock's flops only between shift and capture.
-  set_false_path -from [get_ports {test_mode scan_en}] -to $register_flops
+  set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks reg_clk]
+  # Scan data enters the register clock's flops first in chain 0, and only in shift, where both clocks are in
+  # phase; with the scan enable free here, the flow would time it between the two clocks.
+  set_false_path -from [get_ports scan_in*] -to [get_clocks reg_clk]
   # The same from the register reset to the core's gated outputs.
   set_false_path -from [get_ports reg_rst_n] -to [concat [get_ports key_ready] $stream_outputs]
 }

@@ -29,6 +29,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# The typical corner serves only the hand-off view that sign-off times the top with at TT.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # FLOORPLAN
 # The core is sized on the scan netlist. The clock tree and hold repair add about five points after placement

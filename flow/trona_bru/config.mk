@@ -38,6 +38,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib) $(TILE_VIEWS)/bru_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib) $(TILE_VIEWS)/bru_tile_fast.lib
+# The typical corner serves only the hand-off view.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib) $(TILE_VIEWS)/bru_tile_typical.lib
 
 # FLOORPLAN
 export DIE_AREA = 0 0 590 364
@@ -73,7 +75,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
+# The layer adjustments, and timing repair in a session of its own (see the script).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_route_prep.tcl
+# In run top-grt-3, repair after the global route worked on 3,508 setup endpoints that repair after the tree had
+# left, and was stopped unfinished. The route's own repair is left out; the misses are mended before the route.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the final report with straps there.

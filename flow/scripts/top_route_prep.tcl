@@ -1,0 +1,22 @@
+# The top's step before its global route: the layer adjustments of both levels, then timing repair in this session.
+source [file join [file dirname [info script]] route_layers.tcl]
+
+# TIMING REPAIR
+# Repair after the tree runs in the tree's own session, after the trunk and the SRAM clock buffers are built there.
+# This second pass runs in the session that has read the written database and constraints, and repairs setup and
+# then hold again before the route. In run top-cts-4 the tree's session timed with constraints whose crossing
+# exceptions had lost their flops (see CROSSINGS in the top's constraints): it chased -722 ps on a path bounded by a
+# broken exception, and left hold at -92.7 ps and setup at -304.2 ps on the paths that the fixed constraints time.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
