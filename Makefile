@@ -110,7 +110,8 @@ TOP_RESULTS = build/flow/results/asap7/trona_bru/base
 tile-views:
 	$(MAKE) -C flow tile-views FLOW_THREADS=$(JOBS)
 	mkdir -p $(VIEWS)
-	cp $(TILE_RESULTS)/bru_tile.lef $(TILE_RESULTS)/bru_tile_slow.lib $(TILE_RESULTS)/bru_tile_fast.lib $(VIEWS)/
+	cp $(TILE_RESULTS)/bru_tile.lef $(TILE_RESULTS)/bru_tile_slow.lib $(TILE_RESULTS)/bru_tile_typical.lib \
+		$(TILE_RESULTS)/bru_tile_fast.lib $(VIEWS)/
 	cp $(TILE_RESULTS)/6_final.gds $(VIEWS)/bru_tile.gds
 	cp $(TILE_RESULTS)/6_final.v $(VIEWS)/bru_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(VIEWS)/bru_tile.spef
@@ -118,7 +119,8 @@ tile-views:
 
 views: tile-views
 	$(MAKE) -C flow top-views FLOW_THREADS=$(JOBS)
-	cp $(TOP_RESULTS)/trona_bru.lef $(TOP_RESULTS)/trona_bru_slow.lib $(TOP_RESULTS)/trona_bru_fast.lib $(VIEWS)/
+	cp $(TOP_RESULTS)/trona_bru.lef $(TOP_RESULTS)/trona_bru_slow.lib $(TOP_RESULTS)/trona_bru_typical.lib \
+		$(TOP_RESULTS)/trona_bru_fast.lib $(VIEWS)/
 	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/trona_bru.gds
 	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/trona_bru.v
 	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/trona_bru.spef

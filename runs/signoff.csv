@@ -3,15 +3,15 @@ bru_tile,bench_cycles,25690
 bru_tile,bench_steady_end_ns,18503.5
 bru_tile,bench_steady_start_ns,4651.1
 bru_tile,bench_step_cycles,3692
-bru_tile,cell_area_um2,6378.47
+bru_tile,cell_area_um2,6379.7
 bru_tile,core_area_um2,11627.1
 bru_tile,die_area_um2,12131
 bru_tile,excepted_endpoints,0
 bru_tile,exceptions,2
-bru_tile,hold_slack_ns,0.007283
+bru_tile,hold_slack_ns,0.006901
 bru_tile,period_ns,0.938
-bru_tile,power_mw,20.2135
-bru_tile,setup_slack_ns,-0.048453
+bru_tile,power_mw,20.2718
+bru_tile,setup_slack_ns,0.014667
 bru_tile,synth_cells,36362
 bru_tile,timed_endpoints,26694
-bru_tile,wire_length_um,350437
+bru_tile,wire_length_um,350778
