@@ -277,3 +277,15 @@ open has not run yet.
        that only registers feed the staging gates; a word that is not kept is written over later.
      - staging proof (a beat on the port always finds its entry free, seen to fail when the entry
        closes at four held beats); key buffer unit bench; bench runs ``key_stalls`` and ``workload``
+   * - D8
+     - The top's crossing exceptions listed the flops of each clock, and the flow's scan hook replaces
+       every flop after reading the constraints. The exceptions lost the old flops: the core's bound
+       to the register clock became a 938 ps bound from every core start to everything, and the hold
+       false path from the core one to everything, so repair after the tree chased -722 ps on a path
+       that sign-off does not bound and left real hold misses untimed.
+     - serious (flow)
+     - Fixed in the constraints: the crossings name the two clocks. The top's step before the global
+       route repairs setup and hold again in a session that reads the written database.
+     - sign-off's early run (sdc, exceptions, constrained); run ``top-cts-4``, a fresh session with
+       the fixed constraints: setup -304.2 ps and hold -92.7 ps where the tree's session had seen
+       -722 ps and +10 ps

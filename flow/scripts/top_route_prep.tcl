@@ -10,7 +10,9 @@ source [file join [file dirname [info script]] route_layers.tcl]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+# The first try of this pass (run top-grt-4) brought setup from -304.2 to -126.5 ps and its total from -123,389 to
+# -33,478 ps in 570 iterations, then went on without gain past 1,900 and was stopped; the pass is bounded there.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 600 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
