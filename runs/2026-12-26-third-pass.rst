@@ -65,7 +65,8 @@ With the fixed constraints the same database timed at setup -304.2 ps (total -12
 
 Run ``top-grt-4`` was that repair's first try: setup from -304.2 to -126.5 ps and its total to about
 -33,500 ps within 570 iterations, then no gain up to 1,920, where it was stopped. Run ``top-grt-5``
-repeated it::
+repeated it with a bound of 600 iterations, which did not take effect: it ran 2,041 iterations in about
+20 minutes and ended at -47.3 ps on 136 endpoints (total -1,357 ps); hold repair after it then gave::
 
     worst slack max -97.3
     worst slack min 4.1

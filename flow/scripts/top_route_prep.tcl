@@ -11,7 +11,9 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 # The first try of this pass (run top-grt-4) brought setup from -304.2 to -126.5 ps and its total from -123,389 to
-# -33,478 ps in 570 iterations, then went on without gain past 1,900 and was stopped; the pass is bounded there.
+# -33,478 ps in 570 iterations, then went on without gain past 1,900 and was stopped. The bound of 600 iterations
+# given here did not stop the second try (run top-grt-5): it ran 2,041 iterations in about 20 minutes and ended at
+# -47.3 ps on 136 endpoints, and hold repair after it left setup at -97.3 ps.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 600 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
