@@ -8,54 +8,55 @@ logic-only butterfly tile (`bru_tile`) under a top level (`trona_bru`) that hold
 
 ![Routed tile](runs/bru_tile_routed.png) ![Placed top](runs/trona_bru_placed.png)
 
-The pictures are the routed tile (run `tile-eco-2`, metal layers M1 to M6) and the top after its clock
+The pictures are the routed tile (run `tile-eco-B`, metal layers M1 to M6) and the top after its clock
 tree (run `top-cts-3`): the SRAM columns stand at the west with the corridor between their south and
 north bands, the two tile rows at the east, the north row shifted west to clear the keep-out at the
 north-east corner, and the top logic (flops in red, logic in blue and green) in the corridor, the spine
 and the pin channels.
 
-**Status: not signed off.** The specification, the reference and cycle models, the RTL of every unit,
-the top-level testbench (eleven runs, 3,692 cycles a step) and the unit benches are in place, and the
-mutant and coverage bars are met on the RTL at both levels. The tile is routed to GDS, with its ECO
-round, and has been through the whole `signoff` run (run `tile-eco-2`). It passes 23 groups, DRC, LVS,
-equivalence, gate-level simulation, hold, power and IR drop among them, and fails three: setup by 48.5 ps
-on nine endpoints, 14 pins over the slew limit and five clock pins over the clock-slew limit, which the
-ECO round has not mended. The top has been placed, given its clock tree and globally routed without
-overflow (run `top-grt-3`), but it misses setup by about 700 ps
-at clock-gate enables that carry the synchronized reset and at SRAM write data (design review D6), and
-it has not been detail-routed, so it has no GDS and no sign-off run. The RTL is not frozen, since D6
-needs an RTL change. The top is far over its cell ceiling (design review D2). The noise study shows
-that the specified number formats give a NAND error probability of about 0.21 after 630 steps (design
-review S1), which no implementation choice inside the requirements removes.
+**Status: the tile is signed off; the top is not.** The tile (`bru_tile`) is routed to GDS with one
+targeted ECO round and passes its whole `signoff` run (SIGNOFF PASS, run `tile-eco-B`, commit 0a8a60b):
+setup +14.7 ps and hold +6.9 ps at every corner and mode, 20.27 mW, static drop 0.34%, DRC and LVS
+clean. The top (`trona_bru`) has been placed, given its clock tree and globally routed without overflow
+on the frozen RTL (run `top-grt-5`), where the flow's estimate gives setup -97.3 ps (total -5.1 ns) and
+hold +4.1 ps; its detailed route, GDS and whole sign-off run are listed in `runs/` as they stand. The top
+is far over its cell ceiling (design review D2), and its clock insertion is about 800 ps against 595.
+The noise study shows that the specified number formats give a NAND error probability of about 0.21
+after 630 steps (design review S1), which no implementation choice inside the requirements removes.
 
-The figures below come from commits 1787e22 (bench and coverage), c5f8d89 (top synthesis and mutants)
-and a59dae0 (floorplans, layouts and sign-off of the tile), and from the runs named in `runs/`.
+**RTL freeze: commit 4ff8c3a.** The last RTL changes before the freeze gave each unit its own register
+of the core reset and kept the key port off the staging clock gates (design review D6 and D7). After the
+freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+The figures below come from commits 4ff8c3a (bench, coverage, mutants and top synthesis), 0a8a60b (the
+tile's layout and sign-off) and 4d7d84d (the top's flow up to its global route), and from the runs
+named in `runs/`.
 
 ## Targets
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Step length | at most 3,800 cycles | 3,692 cycles, every mask | bench `workload` (FIGURE step_cycles), cycle model | met on RTL |
-| Function | bit-exact with the reference model | all eleven bench runs pass; tile gate-level simulation passes | `signoff` design, bench, gatesim | met on RTL and tile netlist |
-| Mutants | 26 of 30 drawn, 14 of 20 in control | top 27 of 30 and 15 of 20; tile passes | `signoff` mutants | met on RTL |
+| Function | bit-exact with the reference model | every bench run passes; tile gate-level simulation passes | `signoff` design, bench, gatesim | met on RTL and tile netlist |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | top 27 of 30 and 15 of 20; tile 30 of 30 and 18 of 20 (survivors listed under Verification) | `signoff` mutants | met on RTL |
 | Coverage | 90% of lines and branches | top 100% of lines, 98.2% of branches; tile 100% and 100% | `signoff` coverage | met on RTL |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 groups pass; slack, clocks (5 clock pins at 67.4 ps against 60 at TT) and electrical (14 pins over 320 ps) fail | `signoff run signoff/bru_tile.toml`, run `tile-eco-2` | open |
-| Clock, setup at SS | 0.938 ns with OCV | tile -48.5 ps on 9 of 11,977 endpoints; top -701.5 ps after its clock tree (flow's estimate) | sign-off; run `top-cts-3` | open at both levels |
-| Hold at SS and FF | no violation | tile met at SS, TT and FF in both modes; top -49.2 ps after its clock tree | sign-off; run `top-cts-3` | tile met, top open |
-| Tile utilization | 56% | 55.3% after routing (51.0% at placement) | cell-mix check | met |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 groups | `signoff run signoff/bru_tile.toml`, run `tile-eco-B` | met |
+| Clock, setup at SS | 0.938 ns with OCV | tile +14.7 ps (sign-off); top -97.3 ps at global route (flow's estimate) | sign-off; run `top-grt-5` | tile met, top open |
+| Hold at SS and FF | no violation | tile +6.9 ps in both modes at SS, TT and FF; top +4.1 ps at global route | sign-off; run `top-grt-5` | tile met, top open |
+| Tile utilization | 56% | 55.4% after routing (51.0% at placement) | cell-mix check | met |
 | Tile aspect | about 2.5 : 1 | 2.52 (69.45 x 174.67 um) | floorplan check | met |
-| SLVT share | at most 28% of cells | tile 7.3%, top 26.2% after its clock tree | cell-mix check | met so far |
-| Hold buffers | under 10% of cell area | tile 5.62%; top 5.8% after its clock tree, hold not closed | cell-mix check | tile met, top open |
+| SLVT share | at most 28% of cells | tile 7.3%; top 26.2% after its clock tree (run `top-cts-3`) | cell-mix check | met so far |
+| Hold buffers | under 10% of cell area | tile 5.61%; top not counted on a routed database | cell-mix check | tile met, top open |
 | Re-pairing depth | 8 to 24 entries, nearest 28,000 tile cells | 24 entries (three sets of eight); 16 would need a bubble every round and miss the step goal | plan, section Re-pairing depth | set |
 | Tile cells | estimate 28,000, ceiling 56,000 | 36,362 | tile synthesis | over the estimate, under the ceiling |
-| Top cells | estimate 16,000, ceiling 32,000 | 73,793 after three rounds of area work | top synthesis, run `top-synth-4` | open (D2) |
+| Top cells | estimate 16,000, ceiling 32,000 | 73,611 | top synthesis, run `top-place-4` | open (D2) |
 | Link pins face each other | zero offset, on track | 7,410 tile pairs and 3,286 row entry pins at 0 nm | link-pin check, run `top-place-3` | met at placement |
 | Top outline | about 1.6 : 1, keep-out 30 x 30 um | 590 x 364 um (1.62), keep-out clear | floorplan check, run `top-place-3` | met at placement |
 | Channels | at most 10 um | 7.93 um between tiles, 9.91 um between rows | cell-mix check | met |
 | Clock skew and insertion | 100 ps across tiles, 595 ps | tile pins within 1 ps; top registers 1.4 ps from the tiles' mean; insertion about 800 ps (trunk about 435 ps, tile 364 ps) | run `top-cts-3` | insertion open |
-| Top global route | no overflow (design review R8) | none after ten extra iterations | run `top-grt-3`, `runs/trona_bru_congestion.png` (the run before) | met at global route |
-| Static IR drop | 3% a rail (2.5% top, 0.5% tile) | tile 0.34%; top not routed | `signoff` ir | tile met, top open |
-| Sign-off | SIGNOFF PASS at both levels | tile as above; top not run | | open |
+| Top global route | no overflow (design review R8) | none after the extra iterations | runs `top-grt-3`, `top-grt-5`; `runs/trona_bru_congestion.png` (run `top-grt-2`) | met at global route |
+| Static IR drop | 3% a rail (2.5% top, 0.5% tile) | tile 0.32% (VDD) and 0.34% (VSS); top not routed | `signoff` ir | tile met, top open |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top not signed off | | open at the top |
 
 ## Verification
 
@@ -76,10 +77,21 @@ output beat against vectors from the reference model. `signoff` runs it on the R
 | `register_phase` | the register handshake at several `reg_clk` phases |
 | `rounding_ties` | a step whose partial sums are all exact ties of the inverse input rounding, and a table load refused while busy |
 
-Beside it: unit benches of the tile (one tile's share of a cycle-model step), key buffer (with an SBY
-proof that its staging queue never overflows), decomposer, ciphertext port and register port
-(`make unit-benches`), the four-state reset check (`make xcheck`), and the cycle model, which checks
-every SRAM port in every cycle of the schedule.
+Beside it: unit benches of the tile (one tile's share of a cycle-model step), key buffer,
+decomposer, ciphertext port and register port (`make unit-benches`), an SBY proof that the key
+buffer's staging queue never overflows and that a beat on the key port always finds its staging entry
+free (`make proof`, in the landing check; seen to fail when the entry closes at four held beats), the
+four-state reset check (`make xcheck`), and the cycle model, which checks every SRAM port in every cycle
+of the schedule.
+
+The mutant check at the top leaves eight survivors, over its bars but without a better test yet: a
+tracker's line reset (`feeder_row_tracker.v:131`), the tile operand gate's enable
+(`tile_butterfly.v:172`), a key window's next base (`key_window_free.v:37`), the register port's
+`accept` (`bru_register_port.v:58`), a decomposer read index (`bru_decomposer.v:473`), a tracker's
+`round_arrives` (`feeder_row_tracker.v:67`), and the tile's `product_mac` and `operand_valid`
+(`tile_butterfly.v:343` and `:177`). The tile's check leaves two in control logic: a repair-buffer
+write valid (`tile_repair_buffer.v:48`) and the multiplier's sum gate enable (`tile_multiplier.v:264`);
+it notes that the tile's own bench alone catches 90% and 80%.
 
 For the targets that `signoff` does not measure, `flow/checks/checks.mk` runs the project's own
 scripts: the link-pin alignment across the top, flat timing across both levels at SS and FF in both
@@ -116,7 +128,7 @@ only. No SDC limits clock-path slew, so no clock-slew script is needed.
 ## Tools
 
 The project needs the tools installed on the build machine and nothing from the network: Python 3
-with NumPy, Verilator, Icarus Verilog, Yosys, OpenROAD with OpenROAD-flow-scripts in
+with NumPy, Verilator, Icarus Verilog, Yosys with SymbiYosys (`sby`), OpenROAD with OpenROAD-flow-scripts in
 `/opt/orfs/flow` and its ASAP7 platform, and `signoff`, the sign-off command of this machine, which
 judges every level (`signoff help`). Only its verdict SIGNOFF PASS means signed off.
 
@@ -124,7 +136,8 @@ judges every level (`signoff help`). Only its verdict SIGNOFF PASS means signed 
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing check: model self-tests, `signoff` lock, design, bench, coverage and mutants at both levels, the tile flow through global placement, `signoff --early` at both levels (run by `.ci/run`) |
+| `make test` | the landing check: model self-tests, the staging proof, `signoff` lock, design, bench, coverage and mutants at both levels, the tile flow through global placement, `signoff --early` at both levels (run by `.ci/run`) |
+| `make proof` | the key buffer's staging proof in SBY |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make unit-benches` | the unit benches of the tile, key buffer, decomposer and register port |
 | `make xcheck` | the four-state reset simulation in Icarus |
