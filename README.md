@@ -91,7 +91,12 @@ tracker's line reset (`feeder_row_tracker.v:131`), the tile operand gate's enabl
 `round_arrives` (`feeder_row_tracker.v:67`), and the tile's `product_mac` and `operand_valid`
 (`tile_butterfly.v:343` and `:177`). The tile's check leaves two in control logic: a repair-buffer
 write valid (`tile_repair_buffer.v:48`) and the multiplier's sum gate enable (`tile_multiplier.v:264`);
-it notes that the tile's own bench alone catches 90% and 80%.
+it notes that the tile's own bench alone catches 90% and 80%. Two of the top's survivors change
+nothing under the interface's own rules, by reading of the RTL (not proved): the tracker's line
+register is a nine-stage shift of a register that the reset clears, so any reset of the specified
+16 cycles or more empties it without its own reset, and the register port's held request fields take
+the host's inputs, which must stay unchanged while `csr_req` is high, and the core reads them only for
+that request.
 
 For the targets that `signoff` does not measure, `flow/checks/checks.mk` runs the project's own
 scripts: the link-pin alignment across the top, flat timing across both levels at SS and FF in both
