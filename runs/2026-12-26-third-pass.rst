@@ -112,3 +112,27 @@ The whole ``signoff run signoff/bru_tile.toml`` on the result::
 The tile's three pending rows (slack, electrical, clocks) are removed. On the same database the cell
 mix passes (hold buffers 5.61% of cell area, SLVT 7.3% of cells, utilization 55.4%), and the scan
 shift simulation passes through all eight segments (longest 746 flops).
+
+The top's second detailed route
+-------------------------------
+
+Run ``top-route-4`` takes the globally routed top of run ``top-grt-5`` (no overflow; the place,
+floorplan, link-pin and cell-mix checks pass on it: hold buffers 5.28% of 12,952.9 um2 of cell area,
+SLVT 26.2% of 92,249 cells, link pins at 0 nm offset) into the detailed router with 10 threads. Its
+first pass took 60 minutes and left::
+
+    [INFO DRT-0199]   Number of violations = 27819.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0      0   1391      0    228      0    154      0     50      0     22      0      7
+    Metal Spacing      234      0    589      0    584      0    543      0    354      0    174      0     30
+    Recheck             14      0   4230      0   2404      0    933      0    388      0    100      0     33
+    Short                0      1   1721     71    585     10    388     81    674      3     95      0     35
+    eolKeepOut           0      0   8592      0    721      0    742      0    259      0     63      0     23
+
+with a peak of 33 GB. Its second pass was at 50% with 15,520 violations after 35 minutes, when this
+record was written; the session ended before the route did, so the top has no GDS and no sign-off run
+from this pass. Two thirds of the violations lie on M2, the cells' pin layer, as end-of-line keep-outs,
+rechecks and shorts, where the spine and the pin channels pack the top's logic between the SRAM
+columns. The next run needs room on M2 there: padding of the channel cells or a lower target density
+in the channels, and a larger M2 adjustment in the global route, judged at global route before the
+detailed route starts.

@@ -22,3 +22,11 @@ top-grt-3,trona_bru,global route,-701.5 before the route,n/a,-49.2 before the ro
 tile-route-3,bru_tile,GDS and sign-off,-19.8 (sign-off),-57.6,met (sign-off),0,0 (router and sign-off drc),6350,42690,2026-12-26-tile-route.rst
 tile-eco-1,bru_tile,ECO round on the routed database,-39.4 (sign-off),n/a,met (sign-off),0,0 (router),not counted,not counted,2026-12-26-tile-route.rst
 tile-eco-2,bru_tile,second ECO round and sign-off,-48.5 (sign-off),-198.2,+7.3 (sign-off),0,0 (router and sign-off drc),6378,42962,2026-12-26-tile-route.rst
+top-route-3,trona_bru,detailed route (stopped at 70% of the first pass),-701.5 before the route,n/a,-49.2 before the route,0,16248 at 70% of the first pass,not counted,not counted,2026-12-26-third-pass.rst
+tile-eco-A,bru_tile,targeted ECO round and timing groups of sign-off,+49.2 (sign-off),0,+7.2 (sign-off),0,0 (router),not counted,not counted,2026-12-26-third-pass.rst
+tile-eco-B,bru_tile,targeted ECO round and whole sign-off (SIGNOFF PASS),+14.7 (sign-off),0,+6.9 (sign-off),0,0 (router and sign-off drc),6380,42965,2026-12-26-third-pass.rst
+top-place-4,trona_bru,global placement,n/a,n/a,n/a,n/a,n/a,not counted,73611 at synthesis,2026-12-26-third-pass.rst
+top-cts-4,trona_bru,clock tree,-304.2 (fresh session with the fixed constraints),-123389.2,-92.7 (fresh session),n/a,n/a,not counted,not counted,2026-12-26-third-pass.rst
+top-grt-4,trona_bru,repair before the global route (stopped),-126.5 during repair,about -33500,n/a,n/a,n/a,not counted,not counted,2026-12-26-third-pass.rst
+top-grt-5,trona_bru,global route,-97.3 (flow),-5141.5,+4.1 (flow),0,n/a,12952.9 (logic),92249,2026-12-26-third-pass.rst
+top-route-4,trona_bru,detailed route (second pass running at the end of the session),-97.3 before the route,-5141.5,+4.1 before the route,0,27819 after the first pass,12952.9 (logic),92249,2026-12-26-third-pass.rst

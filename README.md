@@ -19,7 +19,10 @@ targeted ECO round and passes its whole `signoff` run (SIGNOFF PASS, run `tile-e
 setup +14.7 ps and hold +6.9 ps at every corner and mode, 20.27 mW, static drop 0.34%, DRC and LVS
 clean. The top (`trona_bru`) has been placed, given its clock tree and globally routed without overflow
 on the frozen RTL (run `top-grt-5`), where the flow's estimate gives setup -97.3 ps (total -5.1 ns) and
-hold +4.1 ps; its detailed route, GDS and whole sign-off run are listed in `runs/` as they stand. The top
+hold +4.1 ps. Its detailed route (run `top-route-4`) left 27,819 violations after its first pass, two
+thirds on M2 in the packed channels, and had not ended when this README was written, so the top has no
+GDS, no hand-off views and no `signoff` run, and the project's own checks that need its routed netlist
+(flat timing, the clock check across tiles, the top's scan shift) have run on test data only. The top
 is far over its cell ceiling (design review D2), and its clock insertion is about 800 ps against 595.
 The noise study shows that the specified number formats give a NAND error probability of about 0.21
 after 630 steps (design review S1), which no implementation choice inside the requirements removes.
@@ -45,18 +48,19 @@ named in `runs/`.
 | Hold at SS and FF | no violation | tile +6.9 ps in both modes at SS, TT and FF; top +4.1 ps at global route | sign-off; run `top-grt-5` | tile met, top open |
 | Tile utilization | 56% | 55.4% after routing (51.0% at placement) | cell-mix check | met |
 | Tile aspect | about 2.5 : 1 | 2.52 (69.45 x 174.67 um) | floorplan check | met |
-| SLVT share | at most 28% of cells | tile 7.3%; top 26.2% after its clock tree (run `top-cts-3`) | cell-mix check | met so far |
-| Hold buffers | under 10% of cell area | tile 5.61%; top not counted on a routed database | cell-mix check | tile met, top open |
+| SLVT share | at most 28% of cells | tile 7.3%; top 26.2% at global route (run `top-grt-5`) | cell-mix check | met so far |
+| Hold buffers | under 10% of cell area | tile 5.61%; top 5.28% at global route (run `top-grt-5`) | cell-mix check | tile met, top met so far |
 | Re-pairing depth | 8 to 24 entries, nearest 28,000 tile cells | 24 entries (three sets of eight); 16 would need a bubble every round and miss the step goal | plan, section Re-pairing depth | set |
 | Tile cells | estimate 28,000, ceiling 56,000 | 36,362 | tile synthesis | over the estimate, under the ceiling |
 | Top cells | estimate 16,000, ceiling 32,000 | 73,611 | top synthesis, run `top-place-4` | open (D2) |
-| Link pins face each other | zero offset, on track | 7,410 tile pairs and 3,286 row entry pins at 0 nm | link-pin check, run `top-place-3` | met at placement |
+| Link pins face each other | zero offset, on track | 7,410 tile pairs and 3,286 row entry pins at 0 nm | link-pin check, run `top-grt-5` | met at global route |
 | Top outline | about 1.6 : 1, keep-out 30 x 30 um | 590 x 364 um (1.62), keep-out clear | floorplan check, run `top-place-3` | met at placement |
 | Channels | at most 10 um | 7.93 um between tiles, 9.91 um between rows | cell-mix check | met |
 | Clock skew and insertion | 100 ps across tiles, 595 ps | tile pins within 1 ps; top registers 1.4 ps from the tiles' mean; insertion about 800 ps (trunk about 435 ps, tile 364 ps) | run `top-cts-3` | insertion open |
 | Top global route | no overflow (design review R8) | none after the extra iterations | runs `top-grt-3`, `top-grt-5`; `runs/trona_bru_congestion.png` (run `top-grt-2`) | met at global route |
 | Static IR drop | 3% a rail (2.5% top, 0.5% tile) | tile 0.32% (VDD) and 0.34% (VSS); top not routed | `signoff` ir | tile met, top open |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top not signed off | | open at the top |
+| Top detailed route | no violation, GDS | 27,819 violations after the first pass, second pass unfinished | run `top-route-4` | open |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top not run (no GDS) | | open at the top |
 
 ## Verification
 
