@@ -21,9 +21,9 @@ Hand-off views
    * - Abstract
      - ``bru_tile.lef``
      - ``trona_bru.lef``
-   * - Timing, slow and fast corners
-     - ``bru_tile_slow.lib``, ``bru_tile_fast.lib``
-     - ``trona_bru_slow.lib``, ``trona_bru_fast.lib``
+   * - Timing, slow, typical and fast corners
+     - ``bru_tile_slow.lib``, ``bru_tile_typical.lib``, ``bru_tile_fast.lib``
+     - ``trona_bru_slow.lib``, ``trona_bru_typical.lib``, ``trona_bru_fast.lib``
    * - Netlist and parasitics
      - ``bru_tile.v``, ``bru_tile.spef``
      - ``trona_bru.v``, ``trona_bru.spef``
