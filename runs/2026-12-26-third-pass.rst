@@ -129,9 +129,9 @@ first pass took 60 minutes and left::
     Short                0      1   1721     71    585     10    388     81    674      3     95      0     35
     eolKeepOut           0      0   8592      0    721      0    742      0    259      0     63      0     23
 
-with a peak of 33 GB. Its second pass was at 50% with 15,520 violations after 35 minutes, when this
-record was written; the session ended before the route did, so the top has no GDS and no sign-off run
-from this pass. Two thirds of the violations lie on M2, the cells' pin layer, as end-of-line keep-outs,
+with a peak of 33 GB. The second pass took 77 minutes and left 3,159 violations; the third was at 20%
+with 2,774 when this record was written. The session ended before the route did, so the top has no GDS
+and no sign-off run from this pass. Two thirds of the violations lie on M2, the cells' pin layer, as end-of-line keep-outs,
 rechecks and shorts, where the spine and the pin channels pack the top's logic between the SRAM
 columns. The next run needs room on M2 there: padding of the channel cells or a lower target density
 in the channels, and a larger M2 adjustment in the global route, judged at global route before the

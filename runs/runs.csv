@@ -29,4 +29,4 @@ top-place-4,trona_bru,global placement,n/a,n/a,n/a,n/a,n/a,not counted,73611 at 
 top-cts-4,trona_bru,clock tree,-304.2 (fresh session with the fixed constraints),-123389.2,-92.7 (fresh session),n/a,n/a,not counted,not counted,2026-12-26-third-pass.rst
 top-grt-4,trona_bru,repair before the global route (stopped),-126.5 during repair,about -33500,n/a,n/a,n/a,not counted,not counted,2026-12-26-third-pass.rst
 top-grt-5,trona_bru,global route,-97.3 (flow),-5141.5,+4.1 (flow),0,n/a,12952.9 (logic),92249,2026-12-26-third-pass.rst
-top-route-4,trona_bru,detailed route (second pass running at the end of the session),-97.3 before the route,-5141.5,+4.1 before the route,0,27819 after the first pass,12952.9 (logic),92249,2026-12-26-third-pass.rst
+top-route-4,trona_bru,detailed route (third pass running at the end of the session),-97.3 before the route,-5141.5,+4.1 before the route,0,27819 after the first pass; 3159 after the second,12952.9 (logic),92249,2026-12-26-third-pass.rst

@@ -20,7 +20,8 @@ setup +14.7 ps and hold +6.9 ps at every corner and mode, 20.27 mW, static drop 
 clean. The top (`trona_bru`) has been placed, given its clock tree and globally routed without overflow
 on the frozen RTL (run `top-grt-5`), where the flow's estimate gives setup -97.3 ps (total -5.1 ns) and
 hold +4.1 ps. Its detailed route (run `top-route-4`) left 27,819 violations after its first pass, two
-thirds on M2 in the packed channels, and had not ended when this README was written, so the top has no
+thirds on M2 in the packed channels, and 3,159 after its second, and had not ended when this README was
+written, so the top has no
 GDS, no hand-off views and no `signoff` run, and the project's own checks that need its routed netlist
 (flat timing, the clock check across tiles, the top's scan shift) have run on test data only. The top
 is far over its cell ceiling (design review D2), and its clock insertion is about 800 ps against 595.
@@ -59,7 +60,7 @@ named in `runs/`.
 | Clock skew and insertion | 100 ps across tiles, 595 ps | tile pins within 1 ps; top registers 1.4 ps from the tiles' mean; insertion about 800 ps (trunk about 435 ps, tile 364 ps) | run `top-cts-3` | insertion open |
 | Top global route | no overflow (design review R8) | none after the extra iterations | runs `top-grt-3`, `top-grt-5`; `runs/trona_bru_congestion.png` (run `top-grt-2`) | met at global route |
 | Static IR drop | 3% a rail (2.5% top, 0.5% tile) | tile 0.32% (VDD) and 0.34% (VSS); top not routed | `signoff` ir | tile met, top open |
-| Top detailed route | no violation, GDS | 27,819 violations after the first pass, second pass unfinished | run `top-route-4` | open |
+| Top detailed route | no violation, GDS | 27,819 violations after the first pass, 3,159 after the second; unfinished | run `top-route-4` | open |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top not run (no GDS) | | open at the top |
 
 ## Verification
