@@ -38,17 +38,12 @@ proc iterm_center {iterm} {
 # Splits a list of load iterms at the median of their wider spread until each group has at most size members.
 proc split_groups {iterms size} {
   if {[llength $iterms] <= $size} { return [list $iterms] }
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [iterm_center $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
+  set centers [lmap iterm $iterms { iterm_center $iterm }]
+  set xs [lmap center $centers { lindex $center 0 }]
+  set ys [lmap center $centers { lindex $center 1 }]
   set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
                   ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-  set keyed {}
-  foreach iterm $iterms { lappend keyed [list [lindex [iterm_center $iterm] $axis] $iterm] }
+  set keyed [lmap iterm $iterms center $centers { list [lindex $center $axis] $iterm }]
   set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
