@@ -1051,6 +1051,60 @@ module trona_bru_tb;
     $display("register reset over a write, by cycle: %s (W performed, - dropped)", outcomes);
   endtask
 
+  // The host withdraws a write of TABLE_INDEX while the core is in reset and moves the address to
+  // STEPS at once, which is legal once csr_req is low. The core may still serve the write as its
+  // reset ends, but only at the address of the request. Each written value is also a legal STEPS
+  // value, so a write that lands on the new address shows there.
+  task automatic sweep_withdrawn_write_over_core_reset_end();
+    logic [31:0] value;
+    logic [31:0] wanted;
+    string outcomes;
+
+    outcomes = "";
+    for (int release_cycle = 12; release_cycle <= 21; release_cycle++) begin
+      wanted = 32'h0A0 + release_cycle;
+      @(negedge clk);
+      rst_n = 1'b0;
+      wait_cycles(CORE_RESET_CYCLES);
+      fork
+        begin
+          while (csr_lock) @(negedge reg_clk);
+          csr_lock = 1;
+          @(negedge reg_clk);
+          csr_write = 1'b1;
+          csr_addr = ADDRESS_TABLE_INDEX;
+          csr_wdata = wanted;
+          csr_req = 1'b1;
+          repeat (3) @(negedge reg_clk);
+          csr_req = 1'b0;
+          csr_addr = ADDRESS_STEPS;
+          csr_wdata = draw(RANDOM_HOST);
+          repeat (2) @(negedge reg_clk);
+          csr_lock = 0;
+        end
+        begin
+          @(posedge csr_req);
+          repeat (release_cycle) @(negedge clk);
+          rst_n = 1'b1;
+          steps_register = RESET_STEPS;
+        end
+      join
+      wait_core_out_of_reset();
+
+      // outcome
+      csr_read(ADDRESS_TABLE_INDEX, value);
+      if (value !== 0 && value !== wanted)
+        fail($sformatf("pin release %0d cycles after csr_req: TABLE_INDEX reads %08h, neither 0 nor %08h", release_cycle, value, wanted));
+      outcomes = {outcomes, value === wanted ? "W" : "-"};
+      csr_read(ADDRESS_STEPS, value);
+      if (value !== RESET_STEPS)
+        fail($sformatf("pin release %0d cycles after csr_req: STEPS reads %0d, the withdrawn write went to the next address", release_cycle,
+                       value));
+      csr_expect(ADDRESS_CONTROL, 0);
+    end
+    $display("write withdrawn as the core reset ends, by pin release: %s (W performed, - dropped)", outcomes);
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     bit acknowledged;
@@ -1143,6 +1197,10 @@ module trona_bru_tb;
     phase = "core reset over a register transfer";
     ciphertext_job_busy = 0;
     sweep_core_reset_over_transfer();
+
+    // a write withdrawn while the core is in reset
+    phase = "write withdrawn as a core reset ends";
+    sweep_withdrawn_write_over_core_reset_end();
 
     // a marker in the last cycle of the reset is not taken, one in the cycle after is
     phase = "marker in the last cycle of a core reset";

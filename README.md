@@ -42,7 +42,7 @@ named in `runs/`.
 |---|---|---|---|---|
 | Step length | at most 3,800 cycles | 3,692 cycles, every mask | bench `workload` (FIGURE step_cycles), cycle model | met on RTL |
 | Function | bit-exact with the reference model | every bench run passes; tile gate-level simulation passes | `signoff` design, bench, gatesim | met on RTL and tile netlist |
-| Mutants | 26 of 30 drawn, 14 of 20 in control | top 27 of 30 and 15 of 20; tile 30 of 30 and 18 of 20 (survivors listed under Verification) | `signoff` mutants | met on RTL |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | top 27 of 30 and 16 of 20; tile 30 of 30 and 18 of 20 (survivors listed under Verification) | `signoff` mutants | met on RTL |
 | Coverage | 90% of lines and branches | top 100% of lines, 98.2% of branches; tile 100% and 100% | `signoff` coverage | met on RTL |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 groups | `signoff run signoff/bru_tile.toml`, run `tile-eco-B` | met |
 | Clock, setup at SS | 0.938 ns with OCV | tile +14.7 ps (sign-off); top -97.3 ps at global route (flow's estimate) | sign-off; run `top-grt-5` | tile met, top open |
@@ -89,19 +89,31 @@ free (`make proof`, in the landing check; seen to fail when the entry closes at 
 four-state reset check (`make xcheck`), and the cycle model, which checks every SRAM port in every cycle
 of the schedule.
 
-The mutant check at the top leaves eight survivors, over its bars but without a better test yet: a
-tracker's line reset (`feeder_row_tracker.v:131`), the tile operand gate's enable
-(`tile_butterfly.v:172`), a key window's next base (`key_window_free.v:37`), the register port's
-`accept` (`bru_register_port.v:58`), a decomposer read index (`bru_decomposer.v:473`), a tracker's
-`round_arrives` (`feeder_row_tracker.v:67`), and the tile's `product_mac` and `operand_valid`
-(`tile_butterfly.v:343` and `:177`). The tile's check leaves two in control logic: a repair-buffer
-write valid (`tile_repair_buffer.v:48`) and the multiplier's sum gate enable (`tile_multiplier.v:264`);
-it notes that the tile's own bench alone catches 90% and 80%. Two of the top's survivors change
-nothing under the interface's own rules, by reading of the RTL (not proved): the tracker's line
-register is a nine-stage shift of a register that the reset clears, so any reset of the specified
-16 cycles or more empties it without its own reset, and the register port's held request fields take
-the host's inputs, which must stay unchanged while `csr_req` is high, and the core reads them only for
-that request.
+The mutant check at the top leaves seven survivors (27 of 30 and 16 of 20). The register port's
+`accept` (`bru_register_port.v:58`) survived until the `resets` run withdrew a write while the core
+was in reset and moved the address at once, which the interface allows; the core can still serve a
+waiting request for two cycles after `csr_req` falls, and the mutant then wrote the new address. The
+seven left are a tracker's line reset (`feeder_row_tracker.v:131`), the tile operand gate's enable
+(`tile_butterfly.v:172`), a key window's next base (`key_window_free.v:37`), a decomposer read index
+(`bru_decomposer.v:473`), a tracker's `round_arrives` (`feeder_row_tracker.v:67`), and the tile's
+`product_mac` and `operand_valid` (`tile_butterfly.v:343` and `:177`). None has a better test, and
+by reading of the RTL (not proved) none changes anything at the ports under the interface's rules:
+
+| Survivor | Why the ports cannot show it |
+|---|---|
+| line reset | the line is a nine-stage shift of a register that the reset clears, so any reset of the specified 16 cycles or more empties it |
+| operand gate enable | clock power only; the operand registers are read only when the issue register loads valid operands |
+| next window base | differs only for the window after the reader's, where it reports less room; an unread slot keeps `key_ready` low either way |
+| read index | adds reads of a bank in the add-back pass whose data the capture never selects |
+| `round_arrives` | the sequencer holds the job fields between decisions and no job reaches the row within eight cycles of a round |
+| `product_mac` | butterfly products only overwrite accumulator 0, which every window starts afresh |
+| `operand_valid` | the multiplier repeats its last operation, which rewrites the same entries with the same values |
+
+The bench may not reach inside the design (sign-off's bench check refuses hierarchical references),
+so no internal assertion stands in for these. The tile's check leaves two in control logic, both
+argued the same way: a repair-buffer write valid (`tile_repair_buffer.v:48`), whose result register
+changes only with a valid write, and the multiplier's sum gate enable (`tile_multiplier.v:264`),
+clock power only; it notes that the tile's own bench alone catches 90% and 80%.
 
 For the targets that `signoff` does not measure, `flow/checks/checks.mk` runs the project's own
 scripts: the link-pin alignment across the top, flat timing across both levels at SS and FF in both
