@@ -85,7 +85,8 @@ open has not run yet.
      - top global route without overflow (open: run ``top-grt-1`` overflowed at the top of the
        spine and over the east tile of the south row; after the floorplan change of D4, run
        ``top-grt-2`` overflows over the SRAM field only, 17,556 units after five extra iterations;
-       map in ``runs/trona_bru_congestion.png``)
+       map in ``runs/trona_bru_congestion.png``); runs ``top-grt-3`` and ``top-grt-5`` route
+       without overflow, and run ``top-route-5`` ends its detailed route with no violation
    * - R9
      - A tile placed MX cannot have its M4 and M6 link pins on the platform tracks (12 + 48k nm and
        16 + 64k nm) at any position.
@@ -101,8 +102,9 @@ open has not run yet.
      - moderate
      - The split is 2.5% for the top and 0.5% for the tile, bumps feed as points on the M9 straps under
        each pad, and the M8 and M9 straps are widest over the SRAM columns.
-     - ``signoff`` ir: the tile passes with 0.34% (run ``tile-eco-2``); the top is not routed yet
-       (open)
+     - ``signoff`` ir: the tile passes with 0.34% (runs ``tile-eco-2``, ``tile-eco-B``); the routed
+       top drops 6.14% (VDD) and 7.33% (VSS), worst in the top logic between the SRAM columns (run
+       ``top-route-5``, open)
    * - S1
      - An unscaled inverse in 30-bit fields needs an LSB near 2^16 torus units from its first stage,
        and after 630 steps the phase error (about 0.056 RMS) makes gates decide wrongly.
@@ -289,3 +291,28 @@ open has not run yet.
      - sign-off's early run (sdc, exceptions, constrained); run ``top-cts-4``, a fresh session with
        the fixed constraints: setup -304.2 ps and hold -92.7 ps where the tree's session had seen
        -722 ps and +10 ps
+   * - D9
+     - The tile passes ``test_mode`` on to its neighbour by a bare wire (``scan_en`` got a buffer in
+       the tile's flow). The tile's layout joins ``test_mode_in`` to ``test_mode_out``, so the top's
+       test-mode nets along a row are one net in the layout and separate nets in the netlist.
+     - moderate
+     - Open. A buffer on the feedthrough in the tile parts the nets; it needs a new tile layout.
+     - ``signoff`` lvs on the routed top, one short through the north row (run ``top-route-5``)
+   * - D10
+     - The top's tree was balanced against trunk delays estimated before routing (about 435 ps to
+       the tile pins). After the route the tiles' registers arrive at 620 to 627 ps at SS and the
+       top's at 732 ps on average, so tile-to-top paths miss hold by up to 67.2 ps at FF and
+       top-to-tile paths miss setup by 23.3 ps at SS.
+     - serious
+     - Open. Taking some of the eight delay buffers out of the clock path to the top's registers on
+       the routed top moves all of them earlier together.
+     - flat timing and the clock check across tiles on the routed top (run ``top-route-5``)
+   * - D11
+     - The asynchronous reset pins carry a 470 ps budget from the mean clock arrival and a 938 ps
+       ``set_max_delay -ignore_clock_latency`` bound. Sign-off counts the budget from the tree's
+       arrival, and the bound then keeps that arrival, so ``rst_n`` misses by 636.5 ps behind the
+       core tree's 775 ps; no tree at the 595 ps target leaves room for the bound.
+     - moderate
+     - Open. Recorded with the slack miss; the register reset passes the same bound behind its short
+       tree.
+     - ``signoff`` slack on the routed top (run ``top-route-5``)

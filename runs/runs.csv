@@ -25,8 +25,9 @@ tile-eco-2,bru_tile,second ECO round and sign-off,-48.5 (sign-off),-198.2,+7.3 (
 top-route-3,trona_bru,detailed route (stopped at 70% of the first pass),-701.5 before the route,n/a,-49.2 before the route,0,16248 at 70% of the first pass,not counted,not counted,2026-12-26-third-pass.rst
 tile-eco-A,bru_tile,targeted ECO round and timing groups of sign-off,+49.2 (sign-off),0,+7.2 (sign-off),0,0 (router),not counted,not counted,2026-12-26-third-pass.rst
 tile-eco-B,bru_tile,targeted ECO round and whole sign-off (SIGNOFF PASS),+14.7 (sign-off),0,+6.9 (sign-off),0,0 (router and sign-off drc),6380,42965,2026-12-26-third-pass.rst
-top-place-4,trona_bru,global placement,n/a,n/a,n/a,n/a,n/a,not counted,73611 at synthesis,2026-12-26-third-pass.rst
+top-place-4,trona_bru,global placement,-101.1 (ideal clocks; timed afterwards with the fixed constraints),-60360.6,-133.2 (ideal clocks; before hold repair),n/a,n/a,not counted,73611 at synthesis,2026-12-26-top-route.rst
 top-cts-4,trona_bru,clock tree,-304.2 (fresh session with the fixed constraints),-123389.2,-92.7 (fresh session),n/a,n/a,not counted,not counted,2026-12-26-third-pass.rst
 top-grt-4,trona_bru,repair before the global route (stopped),-126.5 during repair,about -33500,n/a,n/a,n/a,not counted,not counted,2026-12-26-third-pass.rst
 top-grt-5,trona_bru,global route,-97.3 (flow),-5141.5,+4.1 (flow),0,n/a,12952.9 (logic),92249,2026-12-26-third-pass.rst
 top-route-4,trona_bru,detailed route (third pass running at the end of the session),-97.3 before the route,-5141.5,+4.1 before the route,0,27819 after the first pass; 3159 after the second,12952.9 (logic),92249,2026-12-26-third-pass.rst
+top-route-5,trona_bru,GDS and whole sign-off (SIGNOFF FAIL),-636.5 (sign-off; registers -275.9),-81930 (SS func),-95.9 in func at FF; -576.9 in shift (sign-off),0,0 (router; sign-off drc on 437 sampled windows),12953,92249,2026-12-26-top-route.rst

@@ -15,3 +15,20 @@ bru_tile,setup_slack_ns,0.014667
 bru_tile,synth_cells,36362
 bru_tile,timed_endpoints,26694
 bru_tile,wire_length_um,350778
+trona_bru,bench_cycles,25690
+trona_bru,bench_steady_end_ns,18503.5
+trona_bru,bench_steady_start_ns,4651.1
+trona_bru,bench_step_cycles,3692
+trona_bru,cell_area_um2,12952.9
+trona_bru,core_area_um2,210713
+trona_bru,die_area_um2,214760
+trona_bru,excepted_endpoints,264
+trona_bru,exceptions,9
+trona_bru,hold_slack_ns,-0.576905
+trona_bru,max_delays_ns,0.938
+trona_bru,period_ns,0.938
+trona_bru,power_mw,485.696
+trona_bru,setup_slack_ns,-0.636451
+trona_bru,synth_cells,73570
+trona_bru,timed_endpoints,70734
+trona_bru,wire_length_um,2.31051e+06

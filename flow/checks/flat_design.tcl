@@ -39,7 +39,8 @@ foreach name {fakeram_256x128 fakeram_256x64 fakeram7_256x34} {
 read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(TILE_NETLIST)
 link_design trona_bru
-set tiles [lsort [lmap cell [get_cells u_tile_*] { get_full_name $cell }]]
+# The flow names tie cells after the instance they feed, so the tiles are found by their master.
+set tiles [lsort [lmap cell [get_cells -filter "ref_name == bru_tile" u_tile_*] { get_full_name $cell }]]
 if {[llength $tiles] != 8} {
   puts "$check_label FAIL: [llength $tiles] tile instances found, not 8"
   exit 1

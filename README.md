@@ -6,35 +6,37 @@ ciphertext while the bootstrapping key streams in, using a 512-point negacyclic 
 transform. It is implemented on ASAP7 for 1.066 GHz at the slow corner as eight copies of one
 logic-only butterfly tile (`bru_tile`) under a top level (`trona_bru`) that holds all 33 SRAMs.
 
-![Routed tile](runs/bru_tile_routed.png) ![Placed top](runs/trona_bru_placed.png)
+![Routed tile](runs/bru_tile_routed.png) ![Routed top](runs/trona_bru_routed.png)
 
-The pictures are the routed tile (run `tile-eco-B`, metal layers M1 to M6) and the top after its clock
-tree (run `top-cts-3`): the SRAM columns stand at the west with the corridor between their south and
-north bands, the two tile rows at the east, the north row shifted west to clear the keep-out at the
-north-east corner, and the top logic (flops in red, logic in blue and green) in the corridor, the spine
-and the pin channels.
+The pictures are the routed tile (run `tile-eco-B`, metal layers M1 to M6) and the routed top (run
+`top-route-5`, M1 to M7): the SRAM columns and the top logic between them at the west, and the two
+tile rows at the east, the north row shifted west to clear the keep-out at the north-east corner.
 
-**Status: the tile is signed off; the top is not.** The tile (`bru_tile`) is routed to GDS with one
-targeted ECO round and passes its whole `signoff` run (SIGNOFF PASS, run `tile-eco-B`, commit 0a8a60b):
-setup +14.7 ps and hold +6.9 ps at every corner and mode, 20.27 mW, static drop 0.34%, DRC and LVS
-clean. The top (`trona_bru`) has been placed, given its clock tree and globally routed without overflow
-on the frozen RTL (run `top-grt-5`), where the flow's estimate gives setup -97.3 ps (total -5.1 ns) and
-hold +4.1 ps. Its detailed route (run `top-route-4`) left 27,819 violations after its first pass, two
-thirds on M2 in the packed channels, and 3,159 after its second, and had not ended when this README was
-written, so the top has no
-GDS, no hand-off views and no `signoff` run, and the project's own checks that need its routed netlist
-(flat timing, the clock check across tiles, the top's scan shift) have run on test data only. The top
-is far over its cell ceiling (design review D2), and its clock insertion is about 800 ps against 595.
-The noise study shows that the specified number formats give a NAND error probability of about 0.21
-after 630 steps (design review S1), which no implementation choice inside the requirements removes.
+**Status: the tile is signed off; the top is routed to GDS but not signed off.** The tile (`bru_tile`)
+is routed to GDS with one targeted ECO round and passes its whole `signoff` run (SIGNOFF PASS, run
+`tile-eco-B`, commit 0a8a60b): setup +14.7 ps and hold +6.9 ps at every corner and mode, 20.27 mW,
+static drop 0.34%, DRC and LVS clean. The top (`trona_bru`) on the frozen RTL is detailed-routed with
+no violation and merged to GDS (run `top-route-5`), and its first whole `signoff` run gives SIGNOFF
+FAIL: 21 groups pass (DRC, routing, crossings and gate-level simulation among them), and setup
+(-275.9 ps among registers, -636.5 ps on the core reset's bound), hold (-95.9 ps at FF), slew,
+clock skew at the key port, static drop (6.1% and 7.3% against 2.5%), one short through the tiles'
+test-mode feedthrough and the top's size are open. Equivalence and the comparison with the RTL
+failed in that run on eight tile scan inputs that the chains drive; with those inputs held in
+functional mode, both pass on the same layout (a run of the two checks alone). Flat
+timing across both levels passes between tiles and misses between the tiles and the top (setup
+-23.3 ps at SS, hold -67.2 ps at FF), because the top's registers are clocked about 105 ps after the
+tiles'. No ECO has run on the routed top. The top is far over its cell ceiling (design review D2),
+and its clock insertion is 653 ps against 595 at SS. The noise study shows that the specified number
+formats give a NAND error probability of about 0.21 after 630 steps (design review S1), which no
+implementation choice inside the requirements removes.
 
 **RTL freeze: commit 4ff8c3a.** The last RTL changes before the freeze gave each unit its own register
 of the core reset and kept the key port off the staging clock gates (design review D6 and D7). After the
 freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-The figures below come from commits 4ff8c3a (bench, coverage, mutants and top synthesis), 0a8a60b (the
-tile's layout and sign-off) and 4d7d84d (the top's flow up to its global route), and from the runs
-named in `runs/`.
+The figures below come from commits 4ff8c3a (coverage and top synthesis), 4570a58 (bench and
+mutants), 0a8a60b (the tile's layout and sign-off), 4d7d84d (the top's flow up to its global route)
+and 5c0e1d7 (the top's detailed route, sign-off and own checks), and from the runs named in `runs/`.
 
 ## Targets
 
@@ -45,23 +47,25 @@ named in `runs/`.
 | Mutants | 26 of 30 drawn, 14 of 20 in control | top 27 of 30 and 16 of 20; tile 30 of 30 and 18 of 20 (survivors listed under Verification) | `signoff` mutants | met on RTL |
 | Coverage | 90% of lines and branches | top 100% of lines, 98.2% of branches; tile 100% and 100% | `signoff` coverage | met on RTL |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 groups | `signoff run signoff/bru_tile.toml`, run `tile-eco-B` | met |
-| Clock, setup at SS | 0.938 ns with OCV | tile +14.7 ps (sign-off); top -97.3 ps at global route (flow's estimate) | sign-off; run `top-grt-5` | tile met, top open |
-| Hold at SS and FF | no violation | tile +6.9 ps in both modes at SS, TT and FF; top +4.1 ps at global route | sign-off; run `top-grt-5` | tile met, top open |
+| Clock, setup at SS | 0.938 ns with OCV | tile +14.7 ps (sign-off); top -275.9 ps among registers, -636.5 ps on the core reset's 938 ps bound (sign-off) | sign-off; run `top-route-5` | tile met, top open |
+| Hold at SS and FF | no violation | tile +6.9 ps in both modes at SS, TT and FF; top -95.9 ps at FF in func, -576.9 ps in shift on the handshake synchronizers | sign-off; run `top-route-5` | tile met, top open |
 | Tile utilization | 56% | 55.4% after routing (51.0% at placement) | cell-mix check | met |
 | Tile aspect | about 2.5 : 1 | 2.52 (69.45 x 174.67 um) | floorplan check | met |
-| SLVT share | at most 28% of cells | tile 7.3%; top 26.2% at global route (run `top-grt-5`) | cell-mix check | met so far |
-| Hold buffers | under 10% of cell area | tile 5.61%; top 5.28% at global route (run `top-grt-5`) | cell-mix check | tile met, top met so far |
+| SLVT share | at most 28% of cells | tile 7.3%; top 26.2% (run `top-route-5`) | cell-mix check | met |
+| Hold buffers | under 10% of cell area | tile 5.61%; top 5.28% (run `top-route-5`) | cell-mix check | met |
 | Re-pairing depth | 8 to 24 entries, nearest 28,000 tile cells | 24 entries (three sets of eight); 16 would need a bubble every round and miss the step goal | plan, section Re-pairing depth | set |
 | Tile cells | estimate 28,000, ceiling 56,000 | 36,362 | tile synthesis | over the estimate, under the ceiling |
-| Top cells | estimate 16,000, ceiling 32,000 | 73,611 | top synthesis, run `top-place-4` | open (D2) |
-| Link pins face each other | zero offset, on track | 7,410 tile pairs and 3,286 row entry pins at 0 nm | link-pin check, run `top-grt-5` | met at global route |
+| Top cells | estimate 16,000, ceiling 32,000 | 73,611 at synthesis; 66,851 routed, buffers and ties aside | top synthesis, run `top-place-4`; `signoff` size, run `top-route-5` | open (D2) |
+| Link pins face each other | zero offset, on track | 7,410 tile pairs and 3,286 row entry pins at 0 nm | link-pin check, run `top-route-5` | met |
 | Top outline | about 1.6 : 1, keep-out 30 x 30 um | 590 x 364 um (1.62), keep-out clear | floorplan check, run `top-place-3` | met at placement |
 | Channels | at most 10 um | 7.93 um between tiles, 9.91 um between rows | cell-mix check | met |
-| Clock skew and insertion | 100 ps across tiles, 595 ps | tile pins within 1 ps; top registers 1.4 ps from the tiles' mean; insertion about 800 ps (trunk about 435 ps, tile 364 ps) | run `top-cts-3` | insertion open |
+| Clock skew and insertion | 100 ps across tiles, 595 ps | flat, across all tiles: skew 59.1 ps at SS and 42.7 ps at FF; insertion 653.0 ps at SS (435.0 at FF); top registers 732 ps on average against the tiles' 620 to 627 | clock-tree check, run `top-route-5` | skew met, insertion open |
+| Flat timing across levels | no violation at SS and FF, both modes | tile to tile: setup +313 ps, hold +16.9 ps or better; top to tile setup -23.3 ps at SS; tile to top hold -67.2 ps at FF | flat-timing check, run `top-route-5` | open |
+| Scan shift | every chain shifts | tile: 8 segments, longest 746 flops; top: 8 chains, longest 7,420 flops | scan shift simulation, runs `tile-eco-B`, `top-route-5` | met |
 | Top global route | no overflow (design review R8) | none after the extra iterations | runs `top-grt-3`, `top-grt-5`; `runs/trona_bru_congestion.png` (run `top-grt-2`) | met at global route |
-| Static IR drop | 3% a rail (2.5% top, 0.5% tile) | tile 0.32% (VDD) and 0.34% (VSS); top not routed | `signoff` ir | tile met, top open |
-| Top detailed route | no violation, GDS | 27,819 violations after the first pass, 3,159 after the second; unfinished | run `top-route-4` | open |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top not run (no GDS) | | open at the top |
+| Static IR drop | 3% a rail (2.5% top, 0.5% tile) | tile 0.32% (VDD) and 0.34% (VSS); top 6.14% and 7.33% | `signoff` ir, runs `tile-eco-B`, `top-route-5` | tile met, top open |
+| Top detailed route | no violation, GDS | 0 violations after five passes (2 h 27 min, 12 threads), GDS merged | run `top-route-5` | met |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL, 21 groups pass (failed: equiv, rtl, ir, lvs, clocks, electrical; open: size, slack); equiv and rtl pass alone after the scan entry's change | `signoff run`, runs `tile-eco-B`, `top-route-5` | open at the top |
 
 ## Verification
 
@@ -120,9 +124,11 @@ scripts: the link-pin alignment across the top, flat timing across both levels a
 modes, clock skew and insertion across all tiles, the cell mix (hold-buffer area, SLVT share, tile
 utilization, channel widths) and a scan shift simulation through every chain of the final netlists.
 Each was seen to fail on a bad input. On the routed tile the cell mix and the scan shift simulation
-(eight segments, the longest 746 flops) pass; the link pins pass on the placed top. Flat timing, the
-clock check across tiles and the top's scan simulation need the routed top and have run on test data
-only. No SDC limits clock-path slew, so no clock-slew script is needed.
+(eight segments, the longest 746 flops) pass. On the routed top (run `top-route-5`) the link pins,
+the cell mix and the scan shift simulation (eight chains through both levels, the longest 7,420
+flops) pass; flat timing misses on the boundary between the tiles and the top (setup -23.3 ps at SS
+on 6 endpoints, hold -67.2 ps at FF on 794), and the clock check passes skew (59.1 ps) but misses
+insertion (653.0 ps at SS). No SDC limits clock-path slew, so no clock-slew script is needed.
 
 ## Documents
 
