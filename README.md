@@ -36,7 +36,7 @@ freeze an RTL change needs a reason from a report, a review or a failing test, n
 
 The figures below come from commits 4ff8c3a (coverage and top synthesis), 4570a58 (bench and
 mutants), 0a8a60b (the tile's layout and sign-off), 4d7d84d (the top's flow up to its global route)
-and 5c0e1d7 (the top's detailed route, sign-off and own checks), and from the runs named in `runs/`.
+and ca5fada (the top's detailed route, sign-off and own checks), and from the runs named in `runs/`.
 
 ## Targets
 
