@@ -74,5 +74,6 @@ Open items
 ----------
 
 The README lists what is signed off and what is not, with the runs behind each figure. In short: the
-tile is routed to GDS with its sign-off run listed there; the top is placed and globally routed, but
-its setup is not met and it has no GDS yet, so its views are not yet built.
+tile is routed to GDS with its sign-off run listed there. The top is routed to GDS and its views are
+built (``make views``), but its sign-off fails on timing, slew, clock skew at the key port, static
+drop and one short, so its views describe a block that is not signed off.

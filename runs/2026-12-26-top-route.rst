@@ -118,9 +118,10 @@ clock check shows why the boundary paths to the top fail: the tiles' registers a
 627 ps on average at SS and the top's at 732 ps (660 to 874 ps), while the tree stage had
 balanced both at about 800 ps on estimated wires (run ``top-cts-4``). The clock path to the
 top's registers still passes the eight delay buffers (``delaybuf_61_clk`` to ``delaybuf_68_clk``,
-about 21 ps each at SS) that matched the estimated trunk. Taking out four or five of them would move every top register and SRAM earlier
-together, which helps the tile-to-top hold and the top-to-tile setup alike; that is an ECO on the
-routed top, not yet written.
+about 21 ps each at SS) that matched the estimated trunk. The gap is 108 ps at SS and 86 ps at FF
+(tile means 412 to 417 ps, top 501 ps). Taking out five of them (about 106 ps at SS) would move
+every top register and SRAM earlier together, which helps the tile-to-top hold and the top-to-tile
+setup alike; that is an ECO on the routed top, not yet written.
 
 The flat timing and clock scripts first stopped with "2456 tile instances found, not 8": the flow
 names tie cells after the instance they feed (``u_tile_north_1_1`` and so on), and the scripts found
