@@ -4,12 +4,14 @@ Trona-BRU design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan and
 worked concrete cases through it (findings R1 to R10). A second set of cases, found by reading the
 plan and the requirements, followed (findings S1 to S4). Findings D1 and D2 came from the first
-synthesis and placement runs, and D3 to D6 from the first clock-tree and routing runs. The architecture changes that followed (row-split banks, decomposer
-stages, digit-pair windows, the parity rule, explicit slots and the key ring) had a second review by a
-reviewer who had only the requirements and the plan (findings V1 to V10). Finding A1 came from a
-review of the interface specification as built. The table keeps each failing
-case, its severity, the fix or the reason for none, and the test or run that covers it. A cover marked
-open has not run yet.
+synthesis and placement runs, D3 to D6 from the first clock-tree and routing runs, and D7 to D12 from
+the later routing and sign-off runs. The architecture changes that followed (row-split banks,
+decomposer stages, digit-pair windows, the parity rule, explicit slots and the key ring) had a second
+review by a reviewer who had only the requirements and the plan (findings V1 to V10). Findings A1
+and A2 came from a review of the unit as built, of its interface specification and of the project's
+own checks. The table keeps each failing case, its severity, the fix or the reason for none, and the
+test or run that covers it. A cover marked open has either not run yet, and then says what would
+cover it, or has run and still misses, and then gives the run and its figure.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +78,11 @@ open has not run yet.
      - moderate
      - Not changed: the locked count is a ceiling, and synthesis settings alone move a count by half.
        The estimates are held by the first synthesis's report.
-     - first synthesis cell counts in the run record (open)
+     - first synthesis cell counts in the run records: the top 107,239 cells against its estimate of
+       16,000 (run ``top-synth-1``) and the tile 36,362 against 28,000 (run ``tile-v2-flat``). The
+       top's estimate is now 70,000 from the units as synthesized, with a ceiling of twice that (plan,
+       Floorplan), and sign-off size counts 67,249 cells (at most 210,000) on the routed top of run
+       ``top-route-6``
    * - R8
      - About 5,700 signals cross the SRAM column next to the spine, where only M6 runs east-west over a
        fakeram.
@@ -84,12 +90,13 @@ open has not run yet.
      - Row-split mapping: row h of tiles works only on half h of every spectrum, each tile reads only
        its own two banks and writes only its row's eight. The SRAM field exchanges eight read lanes
        and eight write lanes with the spine, and each bank joins one read lane.
-     - top global route without overflow (open: run ``top-grt-1`` overflowed at the top of the
-       spine and over the east tile of the south row; after the floorplan change of D4, run
-       ``top-grt-2`` overflows over the SRAM field only, 17,556 units after five extra iterations);
-       runs ``top-grt-3``, ``top-grt-5`` and ``top-grt-6`` route without overflow (map of
-       ``top-grt-6`` in ``runs/trona_bru_congestion.png``), and run ``top-route-5`` ends its
-       detailed route with no violation
+     - top global route without overflow: runs ``top-grt-3``, ``top-grt-5`` and ``top-grt-6``
+       (0 after 10 and after 19 extra iterations in the first and the last; map of ``top-grt-6`` in
+       ``runs/trona_bru_congestion.png``), after run ``top-grt-1`` had overflowed at the top of the
+       spine and over the east tile of the south row and run ``top-grt-2`` over the SRAM field
+       (17,556 units after five extra iterations). Runs ``top-route-5`` and ``top-route-6`` end their
+       detailed routes with no violation, and sign-off routing passes on run ``top-route-6`` (no
+       violation, short or open)
    * - R9
      - A tile placed MX cannot have its M4 and M6 link pins on the platform tracks (12 + 48k nm and
        16 + 64k nm) at any position.
@@ -105,12 +112,12 @@ open has not run yet.
      - moderate
      - The split is 2.5% for the top and 0.5% for the tile, bumps feed as points on the M9 straps under
        each pad, and the M8 and M9 straps are widest over the SRAM columns.
-     - ``signoff`` ir: the tile passes with 0.34% (runs ``tile-eco-2``, ``tile-eco-B``, ``tile-feed``);
-       the routed top drops 6.14% (VDD) and 7.33% (VSS), worst in the top logic between the SRAM
-       columns (run ``top-route-5``, open). The next top's grid (M8 four times a pitch, wider M5 and
-       M9 straps, stacks to M8 in the channels) gives an estimate of 1.88% and 2.12% in the project's
-       own analysis and routes globally without overflow (run ``top-grt-6``); sign-off has not
-       judged it
+     - ``signoff`` ir: the tile passes with 0.32% (VDD) and 0.34% (VSS) against its 0.5% (runs
+       ``tile-eco-B``, ``tile-feed`` and ``tile-feed-2``). Open at the top: with the denser grid (M8
+       four times a pitch, wider M5 and M9 straps, stacks to M8 in the channels) the routed top of run
+       ``top-route-6`` drops 3.48% (VDD, worst at a clock leaf in the SRAM field) and 3.30% (VSS)
+       against its 2.5%, where run ``top-route-5`` dropped 6.14% and 7.33%. The project's own estimate
+       of 1.88% and 2.12% for that grid was low by about 1.5 points
    * - S1
      - An unscaled inverse in 30-bit fields needs an LSB near 2^16 torus units from its first stage,
        and after 630 steps the phase error (about 0.056 RMS) makes gates decide wrongly.
@@ -137,7 +144,9 @@ open has not run yet.
      - Both edges of each reset are synchronized in its own domain, and every register resets
        synchronously. The reset takes effect two cycles after the pin, which the minimum reset length
        includes.
-     - bench run ``resets``; ``signoff`` crossings (open)
+     - bench run ``resets``, passing on the RTL and on both netlists in sign-off of run
+       ``top-route-6``; ``signoff`` crossings on runs ``top-route-5`` and ``top-route-6`` (8 of 8
+       items, each reset pin entering through its own synchronizer)
    * - S4
      - Every bank slice needs all eight read and eight write lanes, about 9,000 track crossings in a
        column pair against about 8,000 available.
@@ -145,14 +154,17 @@ open has not run yet.
      - Fixed by the row-split mapping of R8: a bank is read by one tile's lane only and written by the
        four return slots of its row only, so a lane needs to reach two banks (reads) or its row's
        eight (writes), not all sixteen.
-     - top floorplan and global route (open)
+     - top global route without overflow in runs ``top-grt-3``, ``top-grt-5`` and ``top-grt-6``
+       (R8), and detailed routes with no violation in runs ``top-route-5`` and ``top-route-6``
    * - D1
      - The tile places at 66.8 x 167.9 um (36,362 cells at 56%), so two rows need about 346 um of
        height against the planned core of 296 um.
      - serious
      - A new top outline of 564 x 352 um, derived from the measured tile with the SRAM field widened
        to use the width (V1).
-     - top floorplan and placement (open)
+     - floorplan and place checks on the placed top, runs ``top-place-1`` (564 x 352 um) and
+       ``top-place-3`` (590 x 364 um, after D4); sign-off placement passes on the routed top of run
+       ``top-route-6``, both rows inside the 590 x 364 um outline
    * - D2
      - The top synthesizes to 107,239 cells (93,699 after the first feeder rework) against the locked
        ceiling of 32,000 and the size check's 48,000.
@@ -167,15 +179,19 @@ open has not run yet.
      - serious
      - The outline is derived from the measured tile, 564 x 352 um (1.60 : 1), in the plan's
        Floorplan section.
-     - top floorplan run (rows, SRAM field and keep-out placed at 564 x 352 um); floorplan check at
-       the top's place stage (open)
+     - floorplan check at the top's place stage (rows, SRAM field and keep-out): run
+       ``top-place-1`` at 564 x 352 um, and runs ``top-place-2`` and ``top-place-3`` and the database
+       of run ``top-grt-5`` at 590 x 364 um, the outline that D4 needed; sign-off placement and the
+       die-area goal pass on run ``top-route-6``
    * - V2
      - Only M6 crosses a macro, so at 295 um about 5,626 SRAM signals crossing the column next to the
        spine would take 92% of about 6,100 horizontal tracks, and 97% with columns four macros high.
      - serious
      - Two bands a column, with a 95.3 um corridor across the field at mid height in which M2 and M4
        run as well. About 9,900 horizontal tracks then cross the field, 57% for those signals.
-     - top global route with no overflow and its congestion map in runs/ (open)
+     - top global route with no overflow in runs ``top-grt-3``, ``top-grt-5`` and ``top-grt-6``
+       (R8). The map of run ``top-grt-6`` (``runs/trona_bru_congestion.png``) shows the macros alone,
+       because the router writes no overflow report once nothing overflows
    * - V3
      - With a balanced tree of about 580 ps to the top's flops, ``key_ready`` leaves its register
        too late for a pin budget of 938 - 470 - 30 = 438 ps after the edge.
@@ -184,7 +200,10 @@ open has not run yet.
        (``at_mean_arrival`` in the constraints, as sign-off defines them), so the insertion delay
        cancels. What remains is the skew of the port registers to that mean, which sign-off's clock
        check bounds.
-     - ``signoff`` timing (ports) and clocks at the top (open until routed)
+     - open: ``signoff`` slack and clocks on the routed top of run ``top-route-6``. ``key_ready``
+       meets its budget (output setup +74.6 ps at SS), but the port skew at the key port's staging
+       registers is 109.5 ps at SS against 46.9 ps (40 of 1,227 port registers, 110.5 ps at FF), and
+       the key inputs miss setup by up to 68.3 ps at SS and hold by up to 119.4 ps at FF
    * - V4
      - A table load at full rate brings two table words a cycle, but each twiddle macro writes one a
        cycle, and nothing seems to hold the other 128 words.
@@ -212,14 +231,20 @@ open has not run yet.
        to the core flops through a lockup latch (DLLx1) on ``reg_clk``. The plan (Scan) now says so
        and that both shift clocks must rise together. The constraints leave the crossing exceptions out
        in shift, so static timing checks the hand-over there with both clocks in phase.
-     - scan shift simulation; ``signoff`` crossings and timing in shift (open until routed)
+     - scan shift simulation on the netlists of run ``top-route-6`` (eight chains, the longest
+       7,552 flops); ``signoff`` slack in shift on run ``top-route-6``, where the hand-over from
+       ``u_register_port/read_data[19]`` into the lockup latch holds by 50.6 ps at SS and 18.3 ps at
+       FF. Sign-off's crossings check searches func only. The other hold misses in shift are those
+       of func, on the same endpoints (-158.6 ps on 1,616 at FF)
    * - V7
      - With the platform tracks (M4 at 12 + 48k nm, M6 at 16 + 64k nm) a mirrored north tile cannot
        put both its M4 and its M6 link pins on track.
      - moderate
      - Already fixed (R9). The project's track script gives M4 and M6 the 12 nm offset at both
        levels.
-     - floorplan check of the tile (passed); top-level link-pin script (open)
+     - floorplan check of the tile (passed); link-pin script on the placed tops (runs
+       ``top-place-1`` to ``top-place-3``) and on the routed top of run ``top-route-6``: 7,410 tile
+       pairs and 3,286 row entry pins at 0 nm offset
    * - V8
      - (a) A window reads four partial sums and two digit words a tile in four even cycles, against
        the plan's one word a cycle. (b) A copy fills 256 rows of bank B, not rows 0 to 127, and so
@@ -263,14 +288,17 @@ open has not run yet.
      - serious
      - Outline of 590 x 364 um, a 10 um strip east of the south row, and the north row moved west
        only as far as the keep-out needs, which widens the spine at its entry to 39.1 um.
-     - run ``top-grt-2``: both places clear; overflow left over the SRAM field (R8, open)
+     - run ``top-grt-2``: both places clear, with overflow left over the SRAM field; runs
+       ``top-grt-3``, ``top-grt-5`` and ``top-grt-6`` route without overflow (R8)
    * - D5
      - SRAMs hung on shared register leaves saw clock slews of about 1.1 ns, which put their clocks
        about 500 ps late: hold -411 ps at their inputs and setup -212 ps behind their reads.
      - serious
      - A clock buffer beside each SRAM's clock pin, fed from a register leaf chosen by arrival.
-     - run ``top-cts-2``: SRAM clocks between 872 and 1,059 ps and hold closed; write-data setup
-       still misses by up to 180 ps (open)
+     - run ``top-cts-2``: SRAM clocks between 872 and 1,059 ps and hold closed. Open: ``signoff``
+       slack on the routed top of run ``top-route-6`` finds no SRAM input under hold at SS (worst
+       +61.2 ps), 34 at FF (worst -17.5 ps), and 1,027 SRAM write-data pins among the 1,414 setup
+       misses at SS (worst -350.2 ps into ``u_bank_9``, behind a hold cell)
    * - D6
      - The synchronized core reset, one register, opens every clock gate across the top, and with
        the gate's clock a branch ahead of its registers the enables miss setup by up to 353 ps.
@@ -279,8 +307,12 @@ open has not run yet.
        synchronized reset through a register of its own, and its outputs stay gated until that copy
        falls, so that no port accepts a transfer while a unit is still in reset. The units now leave
        reset one cycle after the synchronizer, with the first tile.
-     - bench runs ``resets`` and ``core_reset_rejoin`` with the one-cycle-longer reset; run
-       ``top-cts-4`` (open)
+     - bench runs ``resets`` and ``core_reset_rejoin`` with the one-cycle-longer reset, passing in
+       sign-off of run ``top-route-6``. Open: ``signoff`` slack at SS on that routed top has 14 of the
+       54 clock-gate enables short by up to 107.2 ps, each worst path from a row tracker or a control
+       register (``u_feeder/u_tracker_north/line[266]`` to ``u_feeder/tiles[4].u_path/u_lane_gate``)
+       and none from a reset copy. Every endpoint whose worst path starts at a reset copy passes
+       (+15.0 ps or better), but the reset paths into the 14 failing enables are not reported apart
    * - D7
      - ``key_valid`` gated the key buffer's eight staging entries. The port's budget of 470 ps from
        the mean clock arrival, with the gates clocked about 200 ps before their registers, left about
@@ -331,10 +363,11 @@ open has not run yet.
        timing (run ``top-route-5``); sign-off with the corrected views finds 1,620 hold endpoints at FF in
        place of 1,075 (run ``top-merge-1``)
    * - D11
-     - The asynchronous reset pins carry a 470 ps budget from the mean clock arrival and a 938 ps
-       ``set_max_delay -ignore_clock_latency`` bound. Sign-off counts the budget from the tree's
-       arrival, and the bound then keeps that arrival, so ``rst_n`` misses by 636.5 ps behind the
-       core tree's 775 ps; no tree at the 595 ps target leaves room for the bound.
+     - The asynchronous reset pins carry the lock's 470 ps budget for other ports (``*``) from the
+       mean clock arrival and a 938 ps ``set_max_delay -ignore_clock_latency`` bound. Sign-off counts
+       the budget from the tree's arrival, and the bound then keeps that arrival, so ``rst_n`` misses
+       by 636.5 ps behind the core tree's 775 ps; no tree at the 595 ps target leaves room for the
+       bound.
      - moderate
      - Fixed in the constraints. In func each reset pin takes an input delay of 0 against its clock
        with no reference pin, so the bound counts from the pin. Every path from the pins ends on the
@@ -342,9 +375,13 @@ open has not run yet.
        at a register-port flop, whose scan input the kit's flop times with scan enable low, so its
        470 ps budget in func counts from ``reg_clk``. A false path there failed sign-off's crossing
        check, because it left the path from ``clk`` without a bound (run ``top-sdc-1``).
-     - ``signoff`` slack on the routed top (run ``top-route-5``), and after the fix (run
-       ``top-sdc-2``) at SS ``rst_n`` +609.1 ps, ``reg_rst_n`` +770.7 ps and ``scan_in[0]``
-       +4,279.7 ps, with every other endpoint unchanged and the port budgets passing
+     - ``signoff`` slack on the routed top of run ``top-route-5`` (``rst_n`` -636.5 ps). Run
+       ``top-sdc-1``, with ``scan_in[0]`` as a false path in func, failed sign-off's crossings check.
+       Run ``top-sdc-2`` on the same layout gives at SS ``rst_n`` +609.1 ps, ``reg_rst_n`` +770.7 ps
+       and ``scan_in[0]`` +4,279.7 ps, with every other endpoint unchanged and the port budgets
+       passing. The routed top of run ``top-route-6`` confirms it: ``rst_n`` +726.0 ps,
+       ``reg_rst_n`` +782.2 ps and ``scan_in[0]`` +4,253.0 ps at SS, with sdc, constrained,
+       exceptions and crossings passing
    * - D12
      - In shift every flop takes its scan input, but the kit's scan flop has no condition on its
        data-input hold arc, so sign-off times the register port's data into the core's D inputs with
@@ -369,6 +406,19 @@ open has not run yet.
        and the back-to-back period is given for a host that acts in the same cycle (7) and for one
        that registers ``csr_ack`` (8), with the ranges at the 3:1 limit.
      - register-port unit bench, handshake run in ``make unit-register-port`` (24 phases at each
-       ratio): 3, 3, 7 and 8 cycles at 1.066 GHz, 3 to 4, 3 to 4, 7 to 9 and 8 to 10 at 3:1, where
-       the longer figures come from coincident edges; seen to fail with an expected back-to-back
-       figure of 6
+       ratio), passing with the figures of the interface's Register handshake section: 3, 3, 7 and 8
+       cycles at 1.066 GHz, 3 to 4, 3 to 4, 7 to 9 and 8 to 10 at 3:1, where the longer figures come
+       from coincident edges; seen to fail with an expected back-to-back figure of 6
+   * - A2
+     - The specification's insertion delay of 595 ps holds for every register of the unit, but the
+       clock-tree check judges it on the tiles' registers alone and only prints the top's. On the
+       routed top of run ``top-route-6`` the top's own registers arrive at 570.4 to 831.4 ps at SS,
+       so a tree that brought the tiles within 595 ps would pass the check with the top's latest
+       register 236 ps over.
+     - moderate (check)
+     - Not made yet. The check must judge the insertion on every register that ``clk`` reaches, the
+       top's as well as the tiles', and keep its skew limit across the tiles.
+     - open: the clock-tree check (``flow/checks/clock_tree_check.tcl``) on run ``top-route-6``
+       prints the top's registers (570.4 to 831.4 ps at SS) but fails on the tiles' insertion alone
+       (650.5 ps against 595 ps); the README's targets table reports both. Covered once the check
+       also fails on the top's latest register of that layout

@@ -88,9 +88,19 @@ reason above all: no repair before the route saw the long wires as routed.
   cell (``u_feeder/hold38199``, HB4xp67) that drives three loads at 531 ps of slew and takes 424 ps,
   into ``u_bank_9/u_macro/wd_in[9]``. The hold repair before the route put a delay cell on a net that
   a setup path shares, and nothing after it repaired the slew that the cell makes.
-* Hold. The worst hold paths end on scan inputs of the feeder's slot registers
+* Hold. The worst hold paths end on the feeder's slot registers, on scan inputs and data inputs alike
   (``u_decomposer/rotate_select[6]`` to ``u_feeder/tiles[4].u_path/slot_inverted[136]`` SI, -158.6 ps
-  at FF), which sign-off times in func because the kit's scan flop times SI without a condition.
+  at FF, and ``lane_third[24]`` to ``slot_inverted[131]`` D, -158.3 ps). The cause is the capture clock,
+  not the scan input. The branch buffer ``clkbuf_2_2_0`` of ``u_feeder/tiles[4].u_path/slot_clk`` drives
+  eight leaves 50 to 90 um to its east and one, ``clkbuf_leaf_9``, 120 um to its west, on a net of 366 um.
+  The branch wire and that leaf take 212 ps at FF, and its six registers are clocked 230 ps after their
+  launch registers.
+  The same holds across the top. Of the 1,051 register-to-register hold misses in sign-off's endpoint
+  table at FF, 1,005 have a
+  capture clock later than the launch clock by more than the miss (77 ps on average, over 80 ps on
+  571). The slot trees of the feeder span about 230 um with three levels, and 77 clock buffers and gates
+  of the top sit more than 80 um from their driver (``flow/scripts/clock_branches.tcl`` on the routed
+  database).
 * Port skew. One leaf of the staging clock of ``u_key_buffer/staging[3]`` drives six registers spread
   over 80 um (116 to 197 um in x), 296 ps of slew at TT, and its register is 110 ps later than the
   port registers' mean.
