@@ -32,6 +32,7 @@ foreach pin [all_registers -clock_pins] {
 # REPORT
 puts [format "%-16s %9s %10s %10s %10s %10s" "$corner" registers "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
 set tile_latencies {}
+set unit_latencies {}
 foreach level [concat $tiles top] {
   if {![dict exists $latencies $level]} {
     puts [format "%-16s %9d" $level 0]
@@ -43,6 +44,7 @@ foreach level [concat $tiles top] {
   set mean [expr {[tcl::mathop::+ {*}[lmap entry $sorted { lindex $entry 0 }]] / [llength $sorted]}]
   puts [format "%-16s %9d %10.1f %10.1f %10.1f %10.1f" $level [llength $sorted] $low $mean $high [expr {$high - $low}]]
   if {$level ne "top"} { lappend tile_latencies {*}$sorted }
+  lappend unit_latencies {*}$sorted
 }
 
 set failures {}
@@ -54,14 +56,20 @@ set tile_latencies [lsort -real -index 0 $tile_latencies]
 lassign [lindex $tile_latencies 0] earliest earliest_pin
 lassign [lindex $tile_latencies end] latest latest_pin
 set skew [expr {$latest - $earliest}]
+# The insertion limit holds for every register of the unit, the top's own as well as the tiles'. The skew limit
+# holds across the tiles.
+lassign [lindex [lsort -real -index 0 $unit_latencies] end] insertion insertion_pin
 puts "earliest $earliest_pin [format %.1f $earliest] ps"
 puts "latest   $latest_pin [format %.1f $latest] ps"
+puts "latest of the unit $insertion_pin [format %.1f $insertion] ps"
 if {$unclocked} { lappend failures "$unclocked tile registers see no clock" }
-if {$latest > $insertion_limit} { lappend failures "insertion [format %.1f $latest] ps is over $insertion_limit ps" }
+if {$insertion > $insertion_limit} {
+  lappend failures "insertion [format %.1f $insertion] ps is over $insertion_limit ps"
+}
 if {$skew > $skew_limit} { lappend failures "skew [format %.1f $skew] ps is over $skew_limit ps" }
 
-set summary "$corner, [llength $tile_latencies] tile registers, insertion [format %.1f $latest] ps (limit $insertion_limit),\
-skew [format %.1f $skew] ps (limit $skew_limit)"
+set summary "$corner, [llength $unit_latencies] registers, insertion [format %.1f $insertion] ps (limit\
+$insertion_limit), skew across [llength $tile_latencies] tile registers [format %.1f $skew] ps (limit $skew_limit)"
 if {[llength $notes]} { append summary " ([join $notes {, }])" }
 if {[llength $failures]} {
   puts "CLOCK TREE FAIL: $summary: [join $failures {, }]"
