@@ -8,7 +8,7 @@ the interface note (Trona-BRU interface), and the floorplan, clocks and scan in 
 plan). These notes give what the parent needs to place, feed, clock and test the unit.
 
 The tile is signed off. The top is not, and the views of it that exist today come from the routed
-top of run ``top-route-5``, whose sign-off fails (section Status).
+top of run ``top-route-6``, whose sign-off fails (section Status).
 
 Hand-off views
 --------------
@@ -66,6 +66,19 @@ The tile's set has the same files. Its layout and timing views are those of its 
 * Each timing view is written by OpenSTA in a session with one corner loaded, from the routed
   database and its extracted parasitics, and from constraints without their driving cells, which
   the model would otherwise count into every arc (design review D10).
+* The top's timing views are written by OpenSTA alone, from the top's netlist with each tile linked
+  from its own netlist and parasitics, never from the tile's views. A tile's view has setup arcs
+  that do not depend on the input slew, because OpenSTA's model writes them as single figures taken
+  with an ideal edge, and the top drives the reset pin of the first tile in each row with a slow
+  edge (97 ps at ``u_tile_north_0`` at SS). Written from the
+  tiles' views, the top's view of run ``top-route-6`` put the setup of ``rst_n`` and ``test_mode``
+  21.0 to 23.5 ps below flat timing.
+* OpenSTA's model times each output without its load and then moves that load onto the driving
+  cell's pin, which leaves out the resistance of the routed wire to the port. On the top, where
+  some output buffers sit up to 111 ps of wire from their ports (``ct_out_data``), this made the
+  view up to 20.5 ps early. Each of the top's clock-to-output tables is therefore moved by a
+  constant, so that it gives the arrival and slew measured at the port under the constraints'
+  10 fF, and keeps the driving cell's slope away from that load.
 * OpenSTA's model drops every derate while it writes a view. The parent's own derates then apply to
   each arc as a cell delay.
 * The views carry every arc of both modes, because a Liberty view has no logic through which a
@@ -94,8 +107,9 @@ Liberty corners to the netlist's ports (names, directions, bus widths). It also 
 Liberty clock-to-output and setup figure at SS with flat timing of the routed level, within 10 ps
 and 1 ps. On the tile, 2,740 clock-to-output and 2,986 setup arcs agree. The worst is
 ``fwd_out[274]``, whose view is 6.7 ps early, because OpenSTA's model moves the outside load onto
-the driving cell and so leaves out the resistance of the routed wire to the pin. The check has not
-run on the top.
+the driving cell and so leaves out the resistance of the routed wire to the pin. On the routed top
+of run ``top-route-6``, with its views written as above, 216 clock-to-output and 508 setup arcs
+agree within 0.1 ps. The views written from the tiles' views had missed on 45 arcs.
 
 Outline, pins and layers
 ------------------------
@@ -432,12 +446,14 @@ the D inputs of the core's flops, which take their scan inputs there (design rev
 Status
 ------
 
-* The tile passes its whole sign-off (SIGNOFF PASS, run ``tile-feed``) and its views check.
-* The top's views come from the routed top of run ``top-route-5`` (frozen RTL), whose sign-off
-  fails on setup, hold, slew, clock skew at the key port and static drop, and which is over its
-  cell limit, so they describe a block that is not signed off. The next top, with the changed
-  decomposer and the corrected tile views, has reached global route (run ``top-grt-6``) and has no
-  views yet.
-* The top's per-corner parasitics and per-mode constraints have not been built, and the views
-  check has not run on the top. ``make -n views`` reads the top's steps, and the new steps ran on
-  the tile's routed results alone.
+* The tile passes its whole sign-off (SIGNOFF PASS, runs ``tile-feed`` and ``tile-feed-2``) and its
+  views check.
+* The top's views come from the routed top of run ``top-route-6``, whose sign-off fails on setup,
+  hold, slew, clock skew at the key port and static drop, so they describe a block that is not
+  signed off. Its LEF, GDS, netlist, per-corner parasitics and per-mode constraints were written by the
+  flow's view steps, and its Liberty views again with ``write_flat_view.tcl``. The views check
+  passes on them at SS (216 clock-to-output and 508 setup arcs within 0.1 ps). Since the
+  clock-to-output tables are set from flat timing at the constraints' 10 fF, the check confirms
+  them at that load only, and no check compares their slope away from it.
+* The kit has one set of interconnect figures, so the three parasitics files of a level are the
+  same extraction.

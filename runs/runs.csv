@@ -45,6 +45,10 @@ clock-w78r,trona_bru,clock tree without repair (estimate at SS),n/a,n/a,n/a,n/a,
 clock-east,trona_bru,clock tree without repair (estimate at SS),n/a,n/a,n/a,n/a,n/a,not counted,not counted,2026-12-27-clock-insertion.rst
 clock-east2,trona_bru,clock tree without repair (estimate at SS),n/a,n/a,n/a,n/a,n/a,not counted,not counted,2026-12-27-clock-insertion.rst
 clock-east3,trona_bru,clock tree without repair (estimate at SS),n/a,n/a,n/a,n/a,n/a,not counted,not counted,2026-12-27-clock-insertion.rst
+clock-spread-base,trona_bru,clock tree without repair (estimate at SS),n/a,n/a,n/a,n/a,n/a,not counted,not counted,2026-12-27-clock-spread.rst
+clock-split80,trona_bru,clock tree without repair (estimate at SS),n/a,n/a,n/a,n/a,n/a,not counted,not counted,2026-12-27-clock-spread.rst
+clock-reparent,trona_bru,clock tree without repair (estimate at SS),n/a,n/a,n/a,n/a,n/a,not counted,not counted,2026-12-27-clock-spread.rst
+clock-relocate,trona_bru,clock tree without repair (estimate at SS),n/a,n/a,n/a,n/a,n/a,not counted,not counted,2026-12-27-clock-spread.rst
 noise-1,model,noise study (defaults; NAND error 0.21 by the 1/16 rule),n/a,n/a,n/a,n/a,n/a,n/a,n/a,2026-12-27-noise-study.rst
 noise-2,model,noise study (seed 2027; NAND error 0.13),n/a,n/a,n/a,n/a,n/a,n/a,n/a,2026-12-27-noise-study.rst
 top-sdc-1,trona_bru,sign-off timing on the routed top of run top-route-5 (scan_in[0] as a false path in func; crossings check failed),-275.9 (sign-off; rst_n +609.1),n/a,-95.9 at FF on 1620 endpoints,n/a,n/a,not counted,not counted,design review D11

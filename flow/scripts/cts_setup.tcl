@@ -2,6 +2,13 @@
 # The platform estimates clock wires at 51 ohm/um, while the trunks route on M5 at 19.
 set_wire_rc -clock -layer M5
 
+# SINK SPLIT
+# The tree builder splits the sinks of each branch between two children, by default at most 60% to either. The
+# feeder's slot registers spread over about 230 um of the SRAM field, and the split left slot leaves on a branch
+# buffer across it (clkbuf_leaf_9 of tiles[4], 120 um from its branch in run top-route-6). Shares of up to 80% let
+# the split follow the placement.
+set_cts_config -clustering_unbalance_ratio 0.8
+
 # SRAM CLOCKS
 # The tree builder puts SRAMs on a macro tree of their own, which clocks them well ahead of the flops. Their clock
 # pins come off the tree here and join its register leaves once it is built.
