@@ -914,6 +914,41 @@ Clock tree and power
 * The 3% static drop for each rail is shared as 2.5% for the top and 0.5% for the tile. The top counts
   6 mW for each 256x128 macro and 4 mW for each smaller one.
 
+Power
+-----
+
+Sign-off times power at TT with the activity of the bench's workload run (six steps, 13,852 ns). On the
+routed top of run ``top-route-6`` it gives 486.3 mW. The SRAMs have a typical view only, so every
+figure that includes them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Power (mW)
+     - Source
+   * - top logic (standard cells outside the tiles)
+     - 50.5
+     - sign-off's instance table of run ``top-route-6``
+   * - 20 SRAMs of 256x128
+     - 62.0
+     - same, typical view
+   * - 12 SRAMs of 256x64 and one of 256x34
+     - 39.7
+     - same, typical view
+   * - eight tiles, as sign-off's macro models give them
+     - 334.2
+     - the rest of the 435.9 mW that sign-off counts for macros
+   * - one tile in its own sign-off
+     - 20.27
+     - run ``tile-feed``, the tile's own bench activity
+
+The tiles' share at the top, 41.8 mW each, is about twice the tile's own figure. The two runs use
+different activity and different models of the tile, and the difference has not been traced.
+
+The static drop is 0.32% on VDD and 0.34% on VSS in the tile (runs ``tile-feed`` and ``tile-feed-2``)
+against its 0.5% share, and 3.48% and 3.30% at the top (run ``top-route-6``) against its 2.5%.
+
 Known risks
 -----------
 

@@ -56,3 +56,11 @@ top-sdc-2,trona_bru,sign-off timing on the routed top of run top-route-5 (resets
 top-route-6,trona_bru,GDS and whole sign-off (SIGNOFF FAIL; size failed only on its stale pending row),-350.2 (sign-off; 1414 endpoints),n/a,-158.6 at FF on 1616 endpoints; -124.3 at SS (sign-off),0 (from top-grt-6),0 (router),not counted,not counted,2026-12-27-top-route-6.rst
 top-grt-7,trona_bru,global route with repair on its own parasitics (stopped in hold repair),n/a,n/a,-125.7 (session's own; unmoved after 650 iterations),0,n/a,not counted,not counted,2026-12-27-top-route-6.rst
 tile-feed-2,bru_tile,whole sign-off again on the current RTL (SIGNOFF PASS; 27 groups),+14.7 (sign-off),0,+6.9 (sign-off),0,0,6379.8,36362,2026-12-27-top-route-6.rst
+ci-13,project,make test from a clean clone with an empty HOME (pass; 1009 s with other runs starting during it),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
+top-grt-8a,trona_bru,route stage's repair alone on the global route of top-grt-6 (slew then setup on the worst endpoint; stopped in hold repair),-22.4 (global route parasitics; 528 endpoints),n/a,n/a,n/a,n/a,not counted,not counted,2026-12-27-route-repair.rst
+top-grt-8b,trona_bru,route stage's repair alone on the global route of top-grt-6 (every setup endpoint; hold; stopped by congestion after hold),-22.4 (global route parasitics),-2459.5,-92.6 (global route parasitics; -1642.3 total),congestion (not measured),n/a,not counted,not counted,2026-12-27-route-repair.rst
+top-grt-8c,trona_bru,as top-grt-8b with congestion let through after hold (stopped by congestion after the second slew pass),-22.4 (global route parasitics),-2459.5,-92.6 (global route parasitics),congestion (not measured),n/a,not counted,not counted,2026-12-27-route-repair.rst
+top-eco-2,trona_bru,clock part of the ECO round on the routed top of top-route-6 with incremental global route (768 nets; stopped in the global route),n/a,n/a,n/a,n/a,n/a,not counted,not counted,2026-12-27-route-repair.rst
+drt-probe-1,bru_tile,detailed router on the routed tile in a fresh session with 20 nets cleared (24 min at 4 threads),n/a,n/a,n/a,n/a,n/a,not counted,not counted,2026-12-27-route-repair.rst
+drt-probe-2,bru_tile,detailed route then a clock leaf split and a second detailed route in the same session (23 min for the second),n/a,n/a,n/a,n/a,0,not counted,not counted,2026-12-27-route-repair.rst
+top-cts-7,trona_bru,tree stage with far clock buffers moved (placement of top-place-6),n/a,n/a,-36.8 (placement parasitics; after the tree stage's repair),n/a,n/a,not counted,not counted,2026-12-27-clock-spread.rst

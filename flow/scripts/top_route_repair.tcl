@@ -1,33 +1,71 @@
-# SLEW AND CAPACITANCE
+# REPAIR ON THE GLOBAL ROUTE'S PARASITICS
 # Repair before this stage works from placement parasitics, which make the long wires across the SRAM field look
-# short: run top-route-5 routed with 1,617 pins over the slew limit at SS, mostly flops driving lanes across the
-# field. The same repair runs here on the global route's parasitics, with a margin for the detailed route, and the
-# nets that it changes are routed again in this session while the router still holds its state.
+# short: run top-route-6 routed with 2,321 pins over the slew limit at SS, mostly flops and hold cells driving lanes
+# across the field, and its worst setup path ran through a hold cell at 531 ps of slew. Here the same repairs run on
+# the global route's parasitics, each followed, as in the flow's own route stage, by detailed placement and an
+# incremental global route of the nets that placement moved. The resizer itself routes the nets that it changes
+# while it works.
+#
+# Order: slew and capacitance, a bounded setup pass, hold, then slew and capacitance again for the hold cells.
+# In run top-grt-7 hold repair ran first after slew repair, with the incremental route held open across it; its worst
+# endpoint (a feeder slot register whose clock leaf hangs 120 um off its branch) stayed at -125.7 ps for 650
+# iterations, and the run was stopped. Each pass here has a bound of moves, so that the stage ends.
 set_wire_rc -clock -layer M5
 estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 sta::redirect_file_begin $::env(REPORTS_DIR)/5_1_grt_electrical_before.rpt
 report_check_types -max_slew -max_capacitance -violators -digits 1
 sta::redirect_file_end
-global_route -start_incremental
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Each pass ends with its own database, so that a later pass can start from it.
+proc place_and_route_moved {name {congestion ""}} {
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental {*}$congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_${name}.rpt
+  global_connect
+  estimate_parasitics -global_routing
+  write_db $::env(RESULTS_DIR)/5_1_grt_${name}.odb
+}
+
+# SLEW AND CAPACITANCE
+# A margin of TOP_ROUTE_SLEW_MARGIN percent covers the detailed route's detours.
 repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_SLEW_MARGIN) -verbose
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-global_connect
+place_and_route_moved repair_design
+
+# SETUP
+# After the slew repair, the global route's parasitics leave 528 endpoints short at SS, and a pass on the worst
+# endpoint alone ended at -22.4 ps (run top-grt-8a). This pass takes every violating endpoint, without the hold cells.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(TOP_ROUTE_REPAIR_ITERATIONS) -verbose
+place_and_route_moved repair_setup
 
 # HOLD
-# The buffers above move some short paths.
-estimate_parasitics -global_routing
+# The kit's delay cells are barred with the other weak cells, but they give hold repair two to three times the delay
+# of a buffer for the same area.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
-global_connect
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(TOP_ROUTE_REPAIR_ITERATIONS) \
+  -verbose
+set_dont_use $::env(DONT_USE_CELLS)
+# In run top-grt-8b this pass inserted about 2,600 delay cells, and the incremental route after
+# their legalization ended with congestion and stopped the stage. The route is let through here; its overflow is
+# in the congestion report and is judged before any detailed route.
+place_and_route_moved repair_hold -allow_congestion
 
+# SLEW AND CAPACITANCE AGAIN
+# For the hold cells, which repair_design does not see as they are placed.
+repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_SLEW_MARGIN) -verbose
+place_and_route_moved repair_design_2 -allow_congestion
+
+# WHOLE ROUTE
+# The incremental route leaves the congestion that it meets beside the changed nets (run top-grt-8c ended there), so
+# the repaired netlist is routed once more as a whole, with the stage's own rip-up iterations. Its final congestion
+# report gives the overflow that the detailed route will meet.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
 estimate_parasitics -global_routing
+
 sta::redirect_file_begin $::env(REPORTS_DIR)/5_1_grt_electrical_after.rpt
 report_check_types -max_slew -max_capacitance -violators -digits 1
 sta::redirect_file_end

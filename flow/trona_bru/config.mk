@@ -84,6 +84,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # 2,321 pins over the slew limit, which placement parasitics had hidden).
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_route_repair.tcl
 export TOP_ROUTE_SLEW_MARGIN = 20
+# The bound of moves for each of its timing passes.
+export TOP_ROUTE_REPAIR_ITERATIONS = 3000
+
+# HAND-OFF VIEWS
+# The top's Liberty view is written by scripts/write_flat_view.tcl, which times the tiles from their own netlist and
+# parasitics.
+export VIEW_BLOCK = bru_tile
+export VIEW_BLOCK_NETLIST = $(TILE_VIEWS)/6_final.v
+export VIEW_BLOCK_PARASITICS = $(TILE_VIEWS)/6_final.spef
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the final report with straps there.

@@ -27,14 +27,22 @@ the gate-level runs, size, routing and the constraint groups, and gives 486.3 mW
 workload (an estimate, since the SRAMs have a typical view only). It leaves open:
 
 * setup at SS, -350.2 ps on 1,414 endpoints (-11.9 ps at TT, FF met);
-* hold, -124.3 ps at SS and -158.6 ps at FF, mostly scan inputs of the feeder's slot registers;
+* hold, -124.3 ps at SS and -158.6 ps at FF, worst on the feeder's slot registers, from skew inside
+  the top's clock tree;
 * slew, 2,321 pins at SS, and port skew at the key port's staging (109.5 ps against 46.9 ps);
 * static drop, 3.48% and 3.30% against 2.5%, half that of run `top-route-5`.
 
-The cause of most of these is one step: the repair before the detailed route worked on placement
-parasitics, so it saw neither the long wires across the SRAM field nor the slew of its own hold cells.
-With the global route's parasitics, 797 slew and capacitance violations show before the detailed
-route. The route stage's repair on those parasitics is the fix for the next top. The reset inputs'
+Two causes stand out. The repair before the detailed route worked on placement parasitics, so it saw
+neither the long wires across the SRAM field nor the slew of its own hold cells (797 slew and
+capacitance violations show on the global route's parasitics). And the hold misses are clock skew
+inside the top's own tree: a leaf of a feeder slot tree hangs 120 um off its branch and clocks its
+registers 230 ps after their launch at FF, and 1,005 of the 1,051 register-to-register misses at FF
+have more skew than miss (`runs/2026-12-27-top-route-6.rst`). The route stage now repairs on the
+global route's parasitics (runs `top-grt-8a` to `top-grt-8c`: setup -22.4 ps and hold -92.6 ps at
+that stage, `runs/2026-12-27-route-repair.rst`), and the tree stage moves far clock buffers nearer
+their gate tree (run `top-cts-7`: the worst spread inside a gate tree falls from 148.8 to 70.6 ps by
+the estimate, `runs/2026-12-27-clock-spread.rst`). The next top with both (run `top-grt-9`) has not
+been detailed-routed. The reset inputs'
 bound (design review D11) is fixed in the constraints and passes. Flat timing across both levels
 passes between tiles and misses between the first tiles and the top (setup -78.0 ps at SS into
 `u_tile_north_0`, hold -88.8 ps at FF out of it).
@@ -70,7 +78,7 @@ makefile and the route stage's repair) have not built a routed top yet.
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 groups | `signoff run signoff/bru_tile.toml`, run `tile-feed` | met |
 | Placed slack at SS | about 5% of the period (-47 ps or better) at both levels | tile +68.5 ps (run `tile-v2-flat`); top -15.8 ps with the changed RTL (run `top-place-5`; -101.1 ps at the frozen RTL) | placement with the fixed constraints, ideal clocks | met |
 | Clock, setup at SS | 0.938 ns with OCV | tile +14.7 ps (sign-off); top -350.2 ps on 1,414 endpoints (-11.9 ps at TT, FF met); the reset pins' bound passes (design review D11) | sign-off; runs `tile-feed`, `top-route-6` | tile met, top open |
-| Hold at SS and FF | no violation | tile +6.9 ps in both modes at SS, TT and FF; top -124.3 ps at SS and -158.6 ps at FF, both modes, mostly scan inputs of the feeder's slot registers | sign-off; runs `tile-feed`, `top-route-6` | tile met, top open |
+| Hold at SS and FF | no violation | tile +6.9 ps in both modes at SS, TT and FF; top -124.3 ps at SS and -158.6 ps at FF, both modes, from skew inside the top's clock tree (worst on the feeder's slot registers) | sign-off; runs `tile-feed`, `top-route-6` | tile met, top open |
 | Tile utilization | 56% | 55.4% after routing (51.0% at placement) | cell-mix check | met |
 | Tile aspect | about 2.5 : 1 | 2.52 (69.45 x 174.67 um) | floorplan check | met |
 | SLVT share | at most 28% of cells | tile 7.3%; top 25.5% (run `top-route-6`) | cell-mix check | met |
@@ -81,7 +89,7 @@ makefile and the route stage's repair) have not built a routed top yet.
 | Link pins face each other | zero offset, on track | 7,410 tile pairs and 3,286 row entry pins at 0 nm | link-pin check, run `top-route-6` | met |
 | Top outline | about 1.6 : 1, keep-out 30 x 30 um | 590 x 364 um (1.62), keep-out clear | floorplan check, run `top-place-3` | met at placement |
 | Channels | at most 10 um | 7.93 um between tiles, 9.91 um between rows | cell-mix check | met |
-| Clock skew and insertion | 100 ps across tiles, 595 ps | flat, across all tiles: skew 57.6 ps at SS; insertion 650.5 ps at SS; top registers 570 to 831 ps, 650 ps on average, against the tiles' 620 to 625; tree-stage attempts in `runs/2026-12-27-clock-insertion.rst` | clock-tree check, run `top-route-6` | skew met, insertion open |
+| Clock skew and insertion | 100 ps across tiles, 595 ps for every register | skew across all tiles 57.6 ps at SS; insertion 831.4 ps at SS and 614.7 ps at FF on the top's latest register (the tiles' 650.5 ps at SS), top registers 650 ps on average against the tiles' 620 to 625; tree-stage attempts in `runs/2026-12-27-clock-insertion.rst` and `runs/2026-12-27-clock-spread.rst` | clock-tree check, run `top-route-6` | skew met, insertion open |
 | Flat timing across levels | no violation at SS and FF, both modes | tile to tile: setup +312 ps, hold +16.4 ps or better; top to `u_tile_north_0` setup -78.0 ps at SS (4 endpoints); from the first tiles to the top hold -45.1 ps at SS and -88.8 ps at FF | flat-timing check, run `top-route-6` | open |
 | Scan shift | every chain shifts | tile: 8 segments, longest 746 flops; top: 8 chains, longest 7,420 flops | scan shift simulation, runs `tile-eco-B`, `top-route-5` | met |
 | Top global route | no overflow (design review R8) | none after the extra iterations, also with the new grid | runs `top-grt-3`, `top-grt-5`, `top-grt-6`; `runs/trona_bru_congestion.png` (run `top-grt-6`) | met at global route |
@@ -153,9 +161,13 @@ On the routed top (run `top-route-6`) the link pins, the cell mix and the scan s
 (eight chains through both levels, the longest 7,552 flops) pass. Flat timing misses on the boundary
 between the first tiles and the top (setup -78.0 ps at SS into `u_tile_north_0` on 4 endpoints, hold
 -45.1 ps at SS and -88.8 ps at FF out of the first tiles), and the clock check passes skew (57.6 ps)
-but misses insertion (650.5 ps at SS). The views check passes on the tile and fails on the top,
-where 45 arcs of its SS view differ from flat timing by more than the tolerance (up to 23.5 ps on
-the setup of `rst_n`). No SDC limits clock-path slew, so no clock-slew script is needed.
+but misses insertion, which it judges on every register of the unit (831.4 ps at SS and 614.7 ps at
+FF on a register of the feeder's slot trees). The views check passes on both levels. On the top it
+passes since its Liberty views are written from flat timing with the tiles' netlists (216
+clock-to-output and 508 setup arcs within 0.1 ps; 45 arcs missed when the views were written from the
+tiles' views). Its clock-to-output tables are set from flat timing at the constraints' 10 fF, so the
+check confirms them at that load only. No SDC limits clock-path slew, so no clock-slew script is
+needed.
 
 ## Documents
 
@@ -191,7 +203,7 @@ judges every level (`signoff help`). Only its verdict SIGNOFF PASS means signed 
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing check: model self-tests, the staging proof, `signoff` lock, design, bench, coverage and mutants at both levels, the tile flow through global placement, `signoff --early` at both levels (run by `.ci/run`) |
+| `make test` | the landing check (about 17 minutes on this machine from a clean clone with an empty HOME, run `ci-13`): model self-tests, the staging proof, `signoff` lock, design, bench, coverage and mutants at both levels, the tile flow through global placement, `signoff --early` at both levels (run by `.ci/run`) |
 | `make proof` | the key buffer's staging proof in SBY |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make unit-benches` | the unit benches of the tile, key buffer, decomposer and register port |
