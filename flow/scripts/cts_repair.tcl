@@ -15,91 +15,9 @@ proc driver_of {net} {
 }
 
 # FAR CLOCK LOADS
-# A clock buffer more than 80 um from its driver moves to the nearest buffer of the same gate tree whose output
-# arrives within 10 ps of its driver's, if that one is at most two thirds as far. The tree builder leaves such
-# buffers where a branch must reach around the SRAM field, and the estimate at this stage makes light of the wire:
-# in run top-route-6 one slot leaf 120 um from its branch clocked six registers 230 ps after their launch at FF.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-proc gate_of {inst} {
-  while {[string match BUF* [[$inst getMaster] getName]]} {
-    set input [[$inst findITerm A] getNet]
-    set inst [driver_of $input]
-    if {$inst eq "NULL"} { return [$input getName] }
-  }
-  return [$inst getName]
+if {[info exists ::env(CTS_FAR_LOAD_LIMIT)]} {
+  source [file join [file dirname [info script]] cts_far_loads.tcl]
 }
-
-proc distance {first second} {
-  lassign [$first getLocation] first_x first_y
-  lassign [$second getLocation] second_x second_y
-  return [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
-}
-
-set clock_buffers {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set output [output_net $inst]
-  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-  lappend clock_buffers [list $inst [gate_of $inst] [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
-}
-set far_limit [expr {80 * [$block getDbUnitsPerMicron]}]
-set moves {}
-foreach node $clock_buffers {
-  lassign $node driver gate arrival
-  foreach iterm [[output_net $driver] getITerms] {
-    set load [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![string match BUF* [[$load getMaster] getName]]} continue
-    set present [distance $driver $load]
-    if {$present <= $far_limit} continue
-    set best ""
-    foreach other $clock_buffers {
-      lassign $other candidate candidate_gate candidate_arrival
-      if {$candidate_gate ne $gate || $candidate eq $driver || $candidate eq $load} continue
-      if {abs($candidate_arrival - $arrival) > 10.0} continue
-      set reach [distance $candidate $load]
-      if {3 * $reach > 2 * $present} continue
-      if {$best eq "" || $reach < [lindex $best 1]} { set best [list $candidate $reach] }
-    }
-    if {$best ne ""} { lappend moves [list $iterm [lindex $best 0]] }
-  }
-}
-foreach move $moves {
-  lassign $move iterm candidate
-  $iterm disconnect
-  $iterm connect [output_net $candidate]
-}
-utl::info FLW 964 "[llength $moves] clock buffers moved to a nearer driver of their gate tree"
-
-# Where no such driver is near, the branch buffer itself moves to the centre of its loads, so that the long wire
-# carries one buffer input instead of the whole branch. Five slot leaves of tiles[4] hung 131 to 143 um from a
-# branch buffer that the tree builder had placed in a channel between two twiddle SRAMs.
-set relocated 0
-foreach node $clock_buffers {
-  set driver [lindex $node 0]
-  if {![string match clkbuf_* [$driver getName]]} continue
-  set loads {}
-  set far 0
-  foreach iterm [[output_net $driver] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set load [$iterm getInst]
-    lappend loads $load
-    if {[string match BUF* [[$load getMaster] getName]] && [distance $driver $load] > $far_limit} { set far 1 }
-  }
-  if {!$far} continue
-  set sum_x 0
-  set sum_y 0
-  foreach load $loads {
-    lassign [$load getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $driver setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-  incr relocated
-}
-utl::info FLW 965 "$relocated branch buffers moved to the centre of their loads"
-detailed_placement
 
 # TILE CLOCK TRUNK
 if {[llength $::tile_clocks]} {
@@ -197,4 +115,6 @@ check_placement -verbose
 global_connect
 
 # CLOCK SPREAD
-source [file join [file dirname [info script]] clock_spread.tcl]
+if {[info exists ::env(CTS_FAR_LOAD_LIMIT)]} {
+  source [file join [file dirname [info script]] clock_spread.tcl]
+}

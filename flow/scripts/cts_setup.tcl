@@ -7,7 +7,9 @@ set_wire_rc -clock -layer M5
 # feeder's slot registers spread over about 230 um of the SRAM field, and the split left slot leaves on a branch
 # buffer across it (clkbuf_leaf_9 of tiles[4], 120 um from its branch in run top-route-6). Shares of up to 80% let
 # the split follow the placement.
-set_cts_config -clustering_unbalance_ratio 0.8
+if {[info exists ::env(CTS_UNBALANCE_RATIO)]} {
+  set_cts_config -clustering_unbalance_ratio $::env(CTS_UNBALANCE_RATIO)
+}
 
 # SRAM CLOCKS
 # The tree builder puts SRAMs on a macro tree of their own, which clocks them well ahead of the flops. Their clock

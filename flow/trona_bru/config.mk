@@ -70,6 +70,9 @@ export SKIP_REPORT_METRICS = 1
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_setup.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# The sink split and the far-load limit of the tree stage (cts_setup.tcl, cts_far_loads.tcl).
+export CTS_UNBALANCE_RATIO = 0.8
+export CTS_FAR_LOAD_LIMIT = 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
