@@ -61,6 +61,10 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_signature $net]
 }
 remove_fillers
+# Legalization takes the flow's padding. Run top-eco-3 legalized without it and stopped in the router on a pin that
+# had no access point (u_decomposer/fold_digit[5].u_fold/top_inverted[8] SE).
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # CORE REGISTER TREE
 # The tree stage balances the top's registers against the tiles' registers as their timing views give them. The

@@ -64,8 +64,11 @@ The figures below come from commits 4ff8c3a (coverage and top synthesis of the f
 (bench and mutants of the frozen RTL), 1bc5d8c (the tile's layout and sign-off), a40ee22 (the changed
 RTL's bench, coverage, mutants and placement), 7042666 (the flow of the routed top of run
 `top-route-6`) and c5fd290 (that top's sign-off, own checks and views, with the constraints of
-aab3aa0), and from the runs named in `runs/`. The flow commits after c5fd290 (the serial flow
-makefile and the route stage's repair) have not built a routed top yet.
+aab3aa0), and from the runs named in `runs/`. The clock-tree check's figures on that top come from
+commit 825ab57, which judges every register, and its views check from 82bdbc5, which writes the top's
+Liberty views from flat timing. The flow commits after c5fd290 (the serial flow makefile, the route
+stage's repair in passes and the tree stage's far-load moves of 82bdbc5 and 6b6a020) have not built a
+routed top yet.
 
 ## Targets
 
