@@ -46,6 +46,54 @@ The script now lets the last two incremental routes through with their congestio
 the repaired netlist once more as a whole, with the stage's own rip-up iterations, so that its final
 congestion report gives the overflow before any detailed route.
 
+The next top at global route
+----------------------------
+
+Run ``top-cts-7`` builds the tree stage with the far-load moves (``runs/2026-12-27-clock-spread.rst``) on
+the placement of run ``top-place-6``, and run ``top-grt-9`` is the flow's own route stage on it, with the
+repair above in the global route's session (3 threads, 2 h 55 min, of which 2 h 11 min in the repair).
+
+.. list-table:: Global route of the next top (global route parasitics at SS and FF)
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold (ps)
+     - Slew violations
+     - Overflow
+   * - ``top-grt-6``, before any repair at this stage
+     - -346.9
+     - -144.7
+     - 1,473 and 12 of capacitance
+     - 0
+   * - ``top-grt-9``, before the repair
+     - -270.1
+     - -41.2
+     - 1,393 and 9 of capacitance
+     - 0
+   * - after slew repair (1,725 buffers) and setup repair
+     - +0.012
+     - -64.8 on 1,918 endpoints
+     -
+     -
+   * - after hold repair (about 1,700 delay cells)
+     -
+     - -30.6, total -428.7
+     - 353 (32 buffers added)
+     - no congestion message
+   * - after the whole route
+     - -116.1, total -7,782.6
+     - -38.3
+     - 146
+     - 0 after 16 extra iterations
+
+The tree stage's moves cut the hold work by about five: 1,918 endpoints and -8,974 ps in all before
+hold repair, against 2,310 and -44,499 ps on the old tree, and the worst that remains is the key port's
+staging (``u_key_buffer/staging[0].word[76]``). The whole route at the end clears every overflow but
+routes the repaired nets anew, and it gives back setup and slew that the passes had won. The route
+stage needs one more repair pass after that route before this top goes to detailed route, which at
+-116.1 ps it has not.
+
 The ECO round
 -------------
 
@@ -73,9 +121,20 @@ alone. Two probes on the routed tile, at 4 threads, show what that router does:
        third; 35 um more wire in all (349,898 to 349,933 um), so every other route was kept
 
 The router visits every pin and every region in either case, at about half the time of a whole
-route, so an ECO round on the top costs about 1.5 hours of detailed route whatever its size. It needs
-no session of its own with the route, so the round stays a stage after the route (``make top-eco``,
-variant eco), on sign-off's extraction.
+route on the tile. It needs no session of its own with the route, so the round stays a stage after
+the route (``make top-eco``, variant eco), on sign-off's extraction.
+
+Run ``top-eco-3`` is that round on the routed top of run ``top-route-6``, at 8 threads. On sign-off's
+extraction it fed 13 late leaves of port registers one level higher and split 54 clock nets with a
+pin over 55 ps at SS (54 buffers). Legalization moved cells by up to 12.5 um, so 768 nets lost their
+wires. The router took 5 minutes for pin access and reached 80% of its first pass after 68 minutes
+with 4,149 violations and 36 GB, then stopped::
+
+    [ERROR DRT-1231] Pin u_decomposer/fold_digit\[5\].u_fold/top_inverted\[8\]$_DFF_P_/SE does not have access point
+
+The round had legalized without the flow's padding, which it now takes. Its figures after the round
+are not known, and a top ECO round does not meet the aim of about an hour with this router: its first
+pass alone takes well over an hour on the top, whatever the number of changed nets.
 
 Not run: the detailed route of any database of this record. The overflow after hold repair was not
 measured, since the incremental route prints none.

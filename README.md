@@ -41,8 +41,14 @@ have more skew than miss (`runs/2026-12-27-top-route-6.rst`). The route stage no
 global route's parasitics (runs `top-grt-8a` to `top-grt-8c`: setup -22.4 ps and hold -92.6 ps at
 that stage, `runs/2026-12-27-route-repair.rst`), and the tree stage moves far clock buffers nearer
 their gate tree (run `top-cts-7`: the worst spread inside a gate tree falls from 148.8 to 70.6 ps by
-the estimate, `runs/2026-12-27-clock-spread.rst`). The next top with both (run `top-grt-9`) has not
-been detailed-routed. The reset inputs'
+the estimate, `runs/2026-12-27-clock-spread.rst`). The next top with both (run `top-grt-9`) routes globally
+without overflow, with hold at -38.3 ps and setup at -116.1 ps on the global route's parasitics
+(-144.7 ps and -346.9 ps for the old tree before its repair). It has not been detailed-routed: the
+whole global route at the end of its repair gave back part of the setup, and one more repair pass
+after it comes first. An ECO round on the routed top (`make top-eco`) routes only with the detailed
+router, since an incremental global route from a written database took hours. Its first run
+(`top-eco-3`) stopped in that router after 85 minutes, so a top ECO round does not yet meet the aim of
+about an hour. The reset inputs'
 bound (design review D11) is fixed in the constraints and passes. Flat timing across both levels
 passes between tiles and misses between the first tiles and the top (setup -78.0 ps at SS into
 `u_tile_north_0`, hold -88.8 ps at FF out of it).
