@@ -145,3 +145,13 @@ change in the decomposer, sequencer and feeder slice, which the check counts alt
 in the tile. A second whole run of the tile on the current sources (run ``tile-feed-2``, 4 threads,
 about 50 minutes) gives SIGNOFF PASS with 27 groups and the figures of run ``tile-feed`` to the digit:
 setup +14.7 ps, hold +6.9 ps, 20.27 mW. The top's ``levels`` check has not been run again since.
+
+The top's second whole run
+--------------------------
+
+A second whole run on the same layout (run ``top-signoff-7``, 10 jobs, about 100 minutes, commit
+f0e5b67) gives the same setup (-350.2 ps), hold (-158.6 ps) and power (486.3 mW) as the first and
+passes 24 groups. The levels check itself
+passes now that the tile's pass of run ``tile-feed-2`` is newer than every RTL change; the group
+failed only because its pending row was still listed, and the row is removed. The size group passes
+as well, since its stale row went before.

@@ -66,3 +66,4 @@ drt-probe-2,bru_tile,detailed route then a clock leaf split and a second detaile
 top-cts-7,trona_bru,tree stage with far clock buffers moved (placement of top-place-6),n/a,n/a,-36.8 (placement parasitics; after the tree stage's repair),n/a,n/a,not counted,not counted,2026-12-27-clock-spread.rst
 top-eco-3,trona_bru,ECO round on the routed top of top-route-6 with the detailed router alone (768 nets; stopped by DRT-1231 after 85 min at 80% of the first pass),n/a,n/a,n/a,n/a,4149 (router; first pass unfinished),not counted,not counted,2026-12-27-route-repair.rst
 top-grt-9,trona_bru,global route of the next top with the repair in its session and a whole route at the end (tree of top-cts-7),-116.1 (global route parasitics),-7782.6,-38.3 (global route parasitics),0,n/a,not counted,not counted,2026-12-27-route-repair.rst
+top-signoff-7,trona_bru,second whole sign-off of the layout of top-route-6 at commit f0e5b67 (SIGNOFF FAIL; 24 groups pass; levels failed only on its stale pending row),-350.2 (sign-off),n/a,-158.6 at FF (sign-off),0 (from top-grt-6),0 (router),not counted,not counted,2026-12-27-top-route-6.rst

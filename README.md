@@ -23,7 +23,8 @@ figures, so the top's levels check can read it.
 The newest routed top (`trona_bru`, run `top-route-6`) carries the decomposer's port register, the
 tile's corrected views, the buffered tile and the denser grid. It is detailed-routed with no
 violation in 2 h 51 min and merged to GDS. Its whole `signoff` run passes LVS, DRC, equivalence,
-the gate-level runs, size, routing and the constraint groups, and gives 486.3 mW at TT on the
+the gate-level runs, routing and the constraint groups, and its second whole run (run
+`top-signoff-7`) passes size and the levels check as well, and gives 486.3 mW at TT on the
 workload (an estimate, since the SRAMs have a typical view only). It leaves open:
 
 * setup at SS, -350.2 ps on 1,414 endpoints (-11.9 ps at TT, FF met);
@@ -41,19 +42,23 @@ have more skew than miss (`runs/2026-12-27-top-route-6.rst`). The route stage no
 global route's parasitics (runs `top-grt-8a` to `top-grt-8c`: setup -22.4 ps and hold -92.6 ps at
 that stage, `runs/2026-12-27-route-repair.rst`), and the tree stage moves far clock buffers nearer
 their gate tree (run `top-cts-7`: the worst spread inside a gate tree falls from 148.8 to 70.6 ps by
-the estimate, `runs/2026-12-27-clock-spread.rst`). The next top with both (run `top-grt-9`) routes globally
-without overflow, with hold at -38.3 ps and setup at -116.1 ps on the global route's parasitics
+the estimate, `runs/2026-12-27-clock-spread.rst`).
+
+The next top with both (run `top-grt-9`) routes globally without overflow, with hold at -38.3 ps and setup at -116.1 ps on the global route's parasitics
 (-144.7 ps and -346.9 ps for the old tree before its repair). It has not been detailed-routed: the
 whole global route at the end of its repair gave back part of the setup, and one more repair pass
 after it comes first. An ECO round on the routed top (`make top-eco`) routes only with the detailed
 router, since an incremental global route from a written database took hours. Its first run
 (`top-eco-3`) stopped in that router after 85 minutes, so a top ECO round does not yet meet the aim of
-about an hour. The reset inputs'
-bound (design review D11) is fixed in the constraints and passes. Flat timing across both levels
+about an hour.
+
+The reset inputs' bound (design review D11) is fixed in the constraints and passes. Flat timing across both levels
 passes between tiles and misses between the first tiles and the top (setup -78.0 ps at SS into
 `u_tile_north_0`, hold -88.8 ps at FF out of it).
 
-The clock insertion misses 595 ps at SS. Three kinds of change were tried at the tree stage (stronger
+The clock insertion misses 595 ps, which holds for every register: the clock-tree check, which now
+judges the top's own registers too, finds 831.4 ps at SS and 614.7 ps at FF on a register behind the
+late slot leaf (the tiles' latest 650.5 ps at SS). Three kinds of change were tried at the tree stage (stronger
 trunk stages, repeater spacing, a clock entry on the east edge), and none brings every register
 within the target by the estimate (`runs/2026-12-27-clock-insertion.rst`). The noise study gives the
 specified number formats a NAND error probability of about 0.21 after 630 steps by its 1/16 decision
@@ -104,7 +109,7 @@ routed top yet.
 | Top global route | no overflow (design review R8) | none after the extra iterations, also with the new grid | runs `top-grt-3`, `top-grt-5`, `top-grt-6`; `runs/trona_bru_congestion.png` (run `top-grt-6`) | met at global route |
 | Static IR drop | 3% a rail (2.5% top, 0.5% tile) | tile 0.32% (VDD) and 0.34% (VSS); top 3.48% and 3.30% with the new grid (6.14% and 7.33% before) | `signoff` ir, runs `tile-feed`, `top-route-6` | tile met, top open |
 | Top detailed route | no violation, GDS | 0 violations after seven passes (2 h 51 min, 12 threads), GDS merged with the buffered tile | run `top-route-6` | met |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (runs `tile-feed`, `tile-feed-2`); top SIGNOFF FAIL, 23 groups pass (open: slack, clocks, electrical, ir; failed: size, only on its stale pending row, since removed, and levels, since the tile's pass then predated the top's RTL change; the tile has passed again since, run `tile-feed-2`) | `signoff run`, runs `tile-feed`, `top-route-6` | open at the top |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (runs `tile-feed`, `tile-feed-2`); top SIGNOFF FAIL: its second whole run on the layout of `top-route-6` (run `top-signoff-7`, commit f0e5b67) passes 24 groups, size and the levels check among them, leaves slack, clocks, electrical and ir open, and failed levels only on its stale pending row, since removed | `signoff run`, runs `tile-feed`, `top-route-6`, `top-signoff-7` | open at the top |
 
 ## Verification
 
