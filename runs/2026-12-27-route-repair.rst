@@ -88,7 +88,7 @@ repair above in the global route's session (3 threads, 2 h 55 min, of which 2 h 
      - 0 after 16 extra iterations
 
 The tree stage's moves cut the hold work by about five: 1,918 endpoints and -8,974 ps in all before
-hold repair, against 2,310 and -44,499 ps on the old tree, and the worst that remains is the key port's
+hold repair, against 2,310 and -45,101 ps on the old tree (run ``top-grt-8c``), and the worst that remains is the key port's
 staging (``u_key_buffer/staging[0].word[76]``). The whole route at the end clears every overflow but
 routes the repaired nets anew, and it gives back setup and slew that the passes had won. The route
 stage needs one more repair pass after that route before this top goes to detailed route, which at
