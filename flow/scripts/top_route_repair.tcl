@@ -48,9 +48,9 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(TOP_ROUTE_REPAIR_ITERATIONS) \
   -verbose
 set_dont_use $::env(DONT_USE_CELLS)
-# In run top-grt-8b this pass inserted about 2,600 delay cells, and the incremental route after
-# their legalization ended with congestion and stopped the stage. The route is let through here; its overflow is
-# in the congestion report and is judged before any detailed route.
+# In run top-grt-8b this pass inserted about 2,600 delay cells, and the incremental route after their legalization
+# ended with congestion and stopped the stage. The route is let through here, and the whole route at the end gives
+# the overflow that is judged before any detailed route.
 place_and_route_moved repair_hold -allow_congestion
 
 # SLEW AND CAPACITANCE AGAIN

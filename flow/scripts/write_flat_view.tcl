@@ -34,33 +34,8 @@ write_timing_model $lib
 # CLOCK INSERTION
 # As in write_views.tcl, the mean arrival at the top's own registers, without those inside the tiles, taken before
 # the derates are removed below.
-set prefixes [lmap instance $blocks { string cat [get_full_name $instance] / }]
-set total 0.0
-set count 0
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
-  if {![get_property $pin is_clock]} continue
-  set name [get_full_name $pin]
-  if {[lsearch -exact [lmap prefix $prefixes { string equal -length [string length $prefix] $prefix $name }] 1] >= 0} continue
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF"} continue
-  set total [expr {$total + $arrival}]
-  incr count
-}
-if {$count == 0} { error "no register clock pins with an arrival" }
-set insertion [format %.1f [expr {$total / $count}]]
-puts "mean clock arrival at $count register clock pins: $insertion ps"
-set groups ""
-foreach role {min_clock_tree_path max_clock_tree_path} {
-  append groups "      timing() {\n        timing_type : $role;\n        timing_sense : positive_unate;\n"
-  append groups "        cell_rise(scalar) { values(\"$insertion\"); }\n        cell_fall(scalar) { values(\"$insertion\"); }\n      }\n"
-}
-set file [open $lib]
-set text [read $file]
-close $file
-if {![regsub {(\n\s*pin\("clk"\) \{\n)} $text "\\1$groups" text]} { error "no clk pin in $lib" }
-set file [open $lib w]
-puts -nonewline $file $text
-close $file
+source [file join [file dirname [info script]] view_clock_path.tcl]
+write_clock_tree_path $lib [mean_register_arrival [lmap instance $blocks { string cat [get_full_name $instance] / }]]
 
 # OUTPUT TABLES
 # write_timing_model times each output without its load and then moves the load onto the driving cell's pin, which

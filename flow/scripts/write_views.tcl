@@ -27,30 +27,8 @@ if {![info exists ::env(VIEW_BLOCK)]} {
   # CLOCK INSERTION
   # The top's tree builder balances the tile's clock pin as one sink. The mean arrival at the tile's registers is
   # written into the view as its clock tree path, so that the registers of the top and of every tile land together.
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
-    if {![get_property $pin is_clock]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} continue
-    set total [expr {$total + $arrival}]
-    incr count
-  }
-  if {$count == 0} { utl::error FLW 950 "no register clock pins with an arrival" }
-  set insertion [format %.1f [expr {$total / $count}]]
-  utl::info FLW 951 "mean clock arrival at $count register clock pins: $insertion ps"
-  set groups ""
-  foreach role {min_clock_tree_path max_clock_tree_path} {
-    append groups "      timing() {\n        timing_type : $role;\n        timing_sense : positive_unate;\n"
-    append groups "        cell_rise(scalar) { values(\"$insertion\"); }\n        cell_fall(scalar) { values(\"$insertion\"); }\n      }\n"
-  }
-  set file [open $lib]
-  set text [read $file]
-  close $file
-  if {![regsub {(\n\s*pin\("clk"\) \{\n)} $text "\\1$groups" text]} { utl::error FLW 952 "no clk pin in $lib" }
-  set file [open $lib w]
-  puts -nonewline $file $text
-  close $file
+  source [file join [file dirname [info script]] view_clock_path.tcl]
+  write_clock_tree_path $lib [mean_register_arrival {}]
 }
 
 # ABSTRACT
