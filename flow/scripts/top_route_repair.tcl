@@ -20,15 +20,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Each pass ends with its own database, so that a later pass can start from it.
-proc place_and_route_moved {name {congestion ""}} {
-  global_route -start_incremental
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental {*}$congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_${name}.rpt
-  global_connect
-  estimate_parasitics -global_routing
-  write_db $::env(RESULTS_DIR)/5_1_grt_${name}.odb
-}
+source [file join [file dirname [info script]] route_repair_procs.tcl]
 
 # SLEW AND CAPACITANCE
 # A margin of TOP_ROUTE_SLEW_MARGIN percent covers the detailed route's detours.
@@ -60,16 +52,12 @@ place_and_route_moved repair_design_2 -allow_congestion
 
 # WHOLE ROUTE
 # The incremental route leaves the congestion that it meets beside the changed nets (run top-grt-8c ended there), so
-# the repaired netlist is routed once more as a whole, with the stage's own rip-up iterations. Its final congestion
-# report gives the overflow that the detailed route will meet.
+# the repaired netlist is routed once more as a whole, with the stage's own rip-up iterations.
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
 estimate_parasitics -global_routing
-
-sta::redirect_file_begin $::env(REPORTS_DIR)/5_1_grt_electrical_after.rpt
-report_check_types -max_slew -max_capacitance -violators -digits 1
-sta::redirect_file_end
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_tns -digits 1
-write_guides $::env(RESULTS_DIR)/route.guide
+
+# REPAIR AFTER THE WHOLE ROUTE
+source [file join [file dirname [info script]] top_route_repair_after.tcl]

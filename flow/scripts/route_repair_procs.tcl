@@ -1,0 +1,13 @@
+# Shared by the route stage's repair passes (top_route_repair.tcl, top_route_repair_after.tcl).
+# After a repair, as in the flow's own route stage: detailed placement of the cells that the repair added or moved,
+# an incremental global route of the nets that placement moved, and a database of the pass, so that a later pass
+# can start from it. CONGESTION is empty or -allow_congestion.
+proc place_and_route_moved {name {congestion ""}} {
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental {*}$congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_${name}.rpt
+  global_connect
+  estimate_parasitics -global_routing
+  write_db $::env(RESULTS_DIR)/5_1_grt_${name}.odb
+}

@@ -1,0 +1,37 @@
+# REPAIR AFTER THE WHOLE ROUTE
+# The whole route gives back part of what the passes before it gained. In run top-grt-9 the setup pass had reached
+# +0.012 ps and hold -30.6 ps; after the whole route setup read -116.1 ps (total -7,782.6 ps on 267 endpoints),
+# hold -38.3 ps, and 146 pins were over the slew limit. Its worst paths run into the SRAMs' write data from the
+# decomposer's port enables and into the feeder's key beat, each through one long wire with hundreds of ps of slew
+# at its far load (u_feeder/slices[5].u_slice/place28622 to _357_/B2: 180.8 ps of wire and 542.6 ps of slew), and
+# most through a hold cell that the hold pass had placed when that path still had setup slack.
+#
+# So the repairs run once more on the whole route's parasitics, in the same order, with incremental routes only,
+# and no whole route follows. The incremental routes may leave congestion beside the changed nets: their reports
+# (congestion_post_*_after.rpt, written only where overflow is left) give what the detailed router will meet, and
+# the stage's figures are judged on them before any detailed route.
+source [file join [file dirname [info script]] route_repair_procs.tcl]
+
+repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_SLEW_MARGIN) -verbose
+place_and_route_moved repair_design_after -allow_congestion
+report_worst_slack -max -digits 1
+
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(TOP_ROUTE_REPAIR_ITERATIONS) -verbose
+place_and_route_moved repair_setup_after -allow_congestion
+
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(TOP_ROUTE_REPAIR_ITERATIONS) \
+  -verbose
+set_dont_use $::env(DONT_USE_CELLS)
+place_and_route_moved repair_hold_after -allow_congestion
+
+repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_SLEW_MARGIN) -verbose
+place_and_route_moved repair_design_after_2 -allow_congestion
+
+sta::redirect_file_begin $::env(REPORTS_DIR)/5_1_grt_electrical_after.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1
+sta::redirect_file_end
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+write_guides $::env(RESULTS_DIR)/route.guide
