@@ -183,11 +183,15 @@ proc clock_buffer {block master name input sinks} {
   $buffer setLocation $cx $cy
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
+  # A twin hangs on its leaf's input net, whose guides end at the leaf. The sinks' net has guides over both the leaf
+  # and the twin's place, so the input net takes them too.
+  set sink_net [[lindex $sinks 0] getNet]
+  if {$sink_net ne $input} { copy_guides $sink_net $input }
   # The net takes a name of its own: a net and a cell of one name break the netlist and the extraction.
   set leaf [odb::dbNet_create $block "${name}_clk"]
   $leaf setSigType CLOCK
   [$buffer findITerm Y] connect $leaf
-  copy_guides [[lindex $sinks 0] getNet] $leaf
+  copy_guides $sink_net $leaf
   foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $leaf
