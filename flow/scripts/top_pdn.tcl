@@ -26,9 +26,11 @@ set die_straps [expr {int(floor([[$block getDieArea] xMax] / double($dbu) / $mes
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-# The M5 straps are as wide as the SRAM grid's, which gives their stacks to M8 three columns of cuts. The channel
-# between two SRAM columns holds one pair, and its cells reach M8 through those stacks alone.
-add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 10.8 -offset 2.0
+# The M5 straps are as wide as the SRAM grid's, which gives their stacks to M8 three columns of cuts. A pair every
+# 5.4 um, the platform's own pitch: at 10.8 um the worst static drop of run top-route-6 (3.48% on VDD, 3.30% on
+# VSS) sat on rails that a single strap feeds from one side, such as the rail at y 262.44 um in the channel east of
+# u_twiddle_6, where two clock buffers 4.7 um from the channel's only VSS strap read 23.1 mV, 13 mV of it on the rail.
+add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 2.0
 # M8 takes its widest strap (2 um) four times in each pitch, to carry current between the M9 straps, half of which
 # have no bump. The post-grid script removes most of the stacks to M5 under the added straps (LATERAL STRAPS).
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch [expr {$mesh_pitch / 4}] \
@@ -48,8 +50,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # SRAM GRID
 # M5 straps cross the SRAMs' M4 supply stripes and climb to the mesh. M6 stays free over the macros for the bank
 # lanes, the only layer that runs east and west across them.
+# The halo is half the rows' (MACRO_ROWS_HALO_X and _Y), so that the straps of the mesh reach the last rail beside
+# each SRAM. With a halo as wide as the rows', pdngen cut them back to the rail before: in run top-route-6 the top row
+# under u_bank_11 and u_bank_12 (rail y 276.75 um) had no stack over 43 um, and its VDD drop (24.4 mV, 3.48%) was
+# the unit's worst.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_256x34} \
-  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+  -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.264 -pitch 2.4 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -max_rows 2 -cut_pitch 0.078
