@@ -908,8 +908,10 @@ Clock tree and power
   insertion target, with a skew of 100 ps or less across all tiles. SRAM clock pins join the register
   tree after clock-tree synthesis.
 * Tile grid: rails on M1 and M2, straps on M5 and M6, power pins on M6. Top grid: rails in the
-  standard-cell areas, M5 straps over the SRAMs, M7 straps over the tiles, and an M8 and M9 mesh, widest
-  over the SRAM columns. It is fed at bump sites, each rail on a 50 um grid, as points on the M9 straps
+  standard-cell areas with a pair of M5 straps every 5.4 um (10.8 um up to run ``top-route-7``), M5
+  straps over the SRAMs, M7 straps over the tiles, and an M8 and M9 mesh, widest over the SRAM
+  columns. The mesh's M5 straps stop 0.5 um from each SRAM, inside the rows' 1 um halo, so that
+  they cross the last rail beside it. It is fed at bump sites, each rail on a 50 um grid, as points on the M9 straps
   under each bump's pad.
 * The 3% static drop for each rail is shared as 2.5% for the top and 0.5% for the tile. The top counts
   6 mW for each 256x128 macro and 4 mW for each smaller one.
