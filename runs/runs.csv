@@ -67,3 +67,9 @@ top-cts-7,trona_bru,tree stage with far clock buffers moved (placement of top-pl
 top-eco-3,trona_bru,ECO round on the routed top of top-route-6 with the detailed router alone (768 nets; stopped by DRT-1231 after 85 min at 80% of the first pass),n/a,n/a,n/a,n/a,4149 (router; first pass unfinished),not counted,not counted,2026-12-27-route-repair.rst
 top-grt-9,trona_bru,global route of the next top with the repair in its session and a whole route at the end (tree of top-cts-7),-116.1 (global route parasitics),-7782.6,-38.3 (global route parasitics),0,n/a,not counted,not counted,2026-12-27-route-repair.rst
 top-signoff-7,trona_bru,second whole sign-off of the layout of top-route-6 at commit f0e5b67 (SIGNOFF FAIL; 24 groups pass; levels failed only on its stale pending row),-350.2 (sign-off),n/a,-158.6 at FF (sign-off),0 (from top-grt-6),0 (router),not counted,not counted,2026-12-27-top-route-6.rst
+top-grt-10,trona_bru,repair pass after the whole route on the written global route of top-grt-9 (incremental routes only; 17 min at 4 threads),-6.0 (global route parasitics),-19.9,-26.2 (global route parasitics; key staging),0 (no congestion message),n/a,not counted,not counted,2026-12-27-top-route-7.rst
+top-place-7,trona_bru,floorplan and global placement with M5 straps every 5.4 um and the SRAM grid's halo at 0.5 um (synthesis of top-place-6),n/a,n/a,n/a,n/a,n/a,not counted,not counted,2026-12-27-top-route-7.rst
+top-cts-8,trona_bru,tree stage on the placement of top-place-7 (as top-cts-7),-8.2 (placement parasitics; start of the route stage),-12.5,-30.8 (placement parasitics; start of the route stage),n/a,n/a,not counted,not counted,2026-12-27-top-route-7.rst
+top-route-7,trona_bru,detailed route fill final report and GDS of top-grt-10 (12 threads; router 3 h 12 min; 37.3 GB at most),-79.8 (sign-off),-4976 (sign-off; SS func),-38.3 at FF on 150 endpoints (sign-off; key staging only),0 (from top-grt-10),0 (router),not counted,not counted,2026-12-27-top-route-7.rst
+top-signoff-8,trona_bru,whole sign-off of the layout of top-route-7 at commit e716e43 (see the record for the verdict),-79.8 (sign-off),-4976,-38.3 at FF (sign-off),0,0 (router),not counted,not counted,2026-12-27-top-route-7.rst
+ci-14,project,make test from a clean clone with an empty HOME at commit 375895e (pass; 901 s),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)

@@ -1,17 +1,17 @@
 # Setup and hold slack of each key staging register, at every corner loaded, on a written global route or routed
-# database (make's run target: RUN_SCRIPT=this file, STAGING_DB=file name under the results, STAGING_REPORT=file).
+# database (make's run target: RUN_SCRIPT=this file, STAGING_DB=file name under the results, STAGING_REPORT=file;
+# on a routed database STAGING_SDC and STAGING_SPEF as well).
 # The key port's staging is the one class of the top where hold and setup repair pull the same paths both ways.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(STAGING_DB) 5_1_grt.sdc
+load_design $::env(STAGING_DB) [expr {[info exists ::env(STAGING_SDC)] ? $::env(STAGING_SDC) : "5_1_grt.sdc"}]
 set_propagated_clock [all_clocks]
-if {[grt::have_detailed_route [ord::get_db_block]]} {
-  estimate_parasitics -placement
-  utl::warn FLW 990 "routed database: placement parasitics, not extraction"
+if {[info exists ::env(STAGING_SPEF)]} {
+  read_spef $::env(STAGING_SPEF)
 } elseif {[grt::have_routes]} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -global_routing
 } else {
-  error "staging_slacks: $::env(STAGING_DB) holds no route"
+  error "staging_slacks: $::env(STAGING_DB) holds no global route, and no STAGING_SPEF is given"
 }
 set out [open $::env(STAGING_REPORT) w]
 puts $out "# endpoint setup_slow_ps hold_slow_ps setup_fast_ps hold_fast_ps clock_late_ps clock_early_ps"
