@@ -949,7 +949,8 @@ The tiles' share at the top, 41.8 mW each, is about twice the tile's own figure.
 different activity and different models of the tile, and the difference has not been traced.
 
 The static drop is 0.32% on VDD and 0.34% on VSS in the tile (runs ``tile-feed`` and ``tile-feed-2``)
-against its 0.5% share, and 3.48% and 3.30% at the top (run ``top-route-6``) against its 2.5%.
+against its 0.5% share, and 2.34% on both rails at the top (run ``top-route-7``; 3.48% and 3.30% in run
+``top-route-6``) against its 2.5%, so 2.68% a rail in all.
 
 Known risks
 -----------

@@ -161,7 +161,10 @@ Sign-off (run ``top-signoff-8``)
 
 The whole ``signoff run`` of ``trona_bru`` on this layout, at 10 cores, in a checkout at commit
 e716e43 with the build of this run (the lock is not compared there, since that checkout has no lock
-folder beside it). Against run ``top-signoff-7`` on the layout of run ``top-route-6``:
+folder beside it). When this record was written the run was still in its DRC group (339 of its
+437 windows after 82 minutes), and its clocks and levels groups had not reported. The groups that
+had reported, against run ``top-signoff-7`` on the layout of run ``top-route-6``: LVS, equivalence,
+the gate-level runs, routing, power, size, macros and the constraint groups pass, and:
 
 .. list-table::
    :header-rows: 1
@@ -221,8 +224,11 @@ On the same layout, with sign-off's netlist and extraction (``flow/checks/checks
   ``top-route-6``); the top's 12,074 clock sinks (its registers and SRAMs) arrive at 568.5 to 751.2 ps (mean 648.0 ps), the tiles'
   at 590.9 to 648.5 ps, and skew across the tiles is 57.6 ps (limit 100 ps).
 
-Not run on this layout: the cell mix, the scan shift simulation and the views check (the top's views
-were not written again).
+- the cell mix passes: hold buffers 6.59% of the top's cell area (8,796 cells), SLVT 24.5% of its
+  cells, channels 7.93 um in a row and 9.91 um between the rows.
+
+Not run on this layout: the scan shift simulation and the views check (the top's views were not
+written again).
 
 The grid's hot spots
 --------------------

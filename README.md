@@ -9,7 +9,7 @@ logic-only butterfly tile (`bru_tile`) under a top level (`trona_bru`) that hold
 ![Routed tile](runs/bru_tile_routed.png) ![Routed top](runs/trona_bru_routed.png)
 
 The pictures are the routed tile (run `tile-eco-B`, metal layers M1 to M6; the feedthrough buffer of
-run `tile-feed` is one cell more) and the routed top (run `top-route-6`, M1 to M7): the SRAM columns
+run `tile-feed` is one cell more) and the routed top (run `top-route-7`, M1 to M7): the SRAM columns
 and the top logic between them at the west, and the two tile rows at the east, the north row shifted
 west to clear the keep-out at the north-east corner.
 
@@ -20,50 +20,50 @@ hold +6.9 ps at every corner and mode, 20.27 mW, static drop 0.34%, DRC and LVS 
 run on the current RTL (run `tile-feed-2`, commit 59f8140) passes again with 27 groups and the same
 figures, so the top's levels check can read it.
 
-The newest routed top (`trona_bru`, run `top-route-6`) carries the decomposer's port register, the
-tile's corrected views, the buffered tile and the denser grid. It is detailed-routed with no
-violation in 2 h 51 min and merged to GDS. Its whole `signoff` run passes LVS, DRC, equivalence,
-the gate-level runs, routing and the constraint groups, and its second whole run (run
-`top-signoff-7`) passes size and the levels check as well, and gives 486.3 mW at TT on the
-workload (an estimate, since the SRAMs have a typical view only). It leaves open:
+The newest routed top (`trona_bru`, run `top-route-7`) adds two fixes to the layout of run
+`top-route-6`. The tree stage moves far clock buffers nearer their gate tree (run `top-cts-7`), and
+the route stage repairs on the global route's parasitics, with a last pass after its whole global
+route (runs `top-grt-9` and `top-grt-10`: setup -6.0 ps, hold -26.2 ps and no slew violation at that
+stage, no overflow). It is detailed-routed with no violation in 3 h 12 min at 12 threads and merged
+to GDS. Its whole `signoff` run (run `top-signoff-8`) was still in its DRC group when this was written. Of
+its other groups, LVS, equivalence, the gate-level runs, routing, power, size and the constraint
+groups pass, and the static drop meets its limit. It leaves open:
 
-* setup at SS, -350.2 ps on 1,414 endpoints (-11.9 ps at TT, FF met);
-* hold, -124.3 ps at SS and -158.6 ps at FF, worst on the feeder's slot registers, from skew inside
-  the top's clock tree;
-* slew, 2,321 pins at SS, and port skew at the key port's staging (109.5 ps against 46.9 ps);
-* static drop, 3.48% and 3.30% against 2.5%, half that of run `top-route-5`.
+* setup at SS in func, -79.8 ps on 258 endpoints into the SRAMs' write data (-350.2 ps on 1,414 in
+  run `top-route-6`); shift, TT and FF meet setup;
+* hold at the key port's staging alone, -38.3 ps at FF on 150 endpoints (-158.6 ps on 1,616 before),
+  where the staging registers' clocks spread over 70 ps and each key input feeds the same word of all
+  eight entries through one buffer, so no delay on it serves every entry;
+* slew, 346 pins at SS, worst 449.8 ps (2,321 pins and 890 ps before);
+* clocks, whose figures the run had not yet reported (port skew at the key port's staging 109.5 ps
+  against 46.9 ps, and clock slew at TT, in run `top-route-6`).
 
-Two causes stand out. The repair before the detailed route worked on placement parasitics, so it saw
-neither the long wires across the SRAM field nor the slew of its own hold cells (797 slew and
-capacitance violations show on the global route's parasitics). And the hold misses are clock skew
-inside the top's own tree: a leaf of a feeder slot tree hangs 120 um off its branch and clocks its
-registers 230 ps after their launch at FF, and 1,005 of the 1,051 register-to-register misses at FF
-have more skew than miss (`runs/2026-12-27-top-route-6.rst`). The route stage now repairs on the
-global route's parasitics (runs `top-grt-8a` to `top-grt-8c`: setup -22.4 ps and hold -92.6 ps at
-that stage, `runs/2026-12-27-route-repair.rst`), and the tree stage moves far clock buffers nearer
-their gate tree (run `top-cts-7`: the worst spread inside a gate tree falls from 148.8 to 70.6 ps by
-the estimate, `runs/2026-12-27-clock-spread.rst`).
+The static drop passes now at 2.34% on both rails (3.48% and 3.30% before), and with the tile's 0.34%
+the sum is within 3%. Its worst points sit on rails that the grid feeds from far, the same rails as
+before (`runs/2026-12-27-top-route-7.rst`), so the margin depends on which cells land there. The next
+top (runs `top-place-7`, `top-cts-8`, `top-grt-11`) has M5 straps every 5.4 um and the SRAM grid's
+halo at 0.5 um, which bring the farthest rail point from a stack from 24.4 to 5.2 um. It is in
+the route stage's repair (run `top-grt-11`) and has not been routed.
 
-The next top with both (run `top-grt-9`) routes globally without overflow, with hold at -38.3 ps and setup at -116.1 ps on the global route's parasitics
-(-144.7 ps and -346.9 ps for the old tree before its repair). It has not been detailed-routed: the
-whole global route at the end of its repair gave back part of the setup, and one more repair pass
-after it comes first. An ECO round on the routed top (`make top-eco`) routes only with the detailed
-router, since an incremental global route from a written database took hours. Its first run
-(`top-eco-3`) stopped in that router after 85 minutes, so a top ECO round does not yet meet the aim of
-about an hour.
+Flat timing across both levels (the project's own check) passes at SS in both modes (setup +17.0 ps,
+hold +44.3 ps at the boundary) and misses hold at FF by 7.5 ps on 23 endpoints out of
+`u_tile_north_0` into the feeder's north return registers, which the top's own timing through the
+tile's Liberty view passes (-78.0 ps setup and -88.8 ps hold in run `top-route-6`). The clock-tree check passes skew (57.6 ps at SS)
+and insertion at FF (521.8 ps), and misses insertion at SS: 751.2 ps on `u_bank_12`'s clock, with
+the tiles' latest register at 648.5 ps (831.4 ps in run `top-route-6`).
 
-The reset inputs' bound (design review D11) is fixed in the constraints and passes. Flat timing across both levels
-passes between tiles and misses between the first tiles and the top (setup -78.0 ps at SS into
-`u_tile_north_0`, hold -88.8 ps at FF out of it).
+An ECO round on the routed top (`make top-eco`) routes only with the detailed router, since an
+incremental global route from a written database took hours. Its first run (`top-eco-3`) stopped in
+that router after 85 minutes, so a top ECO round does not yet meet the aim of about an hour, and none
+has run on `top-route-7`. The reset inputs' bound (design review D11) is fixed in the constraints and
+passes.
 
-The clock insertion misses 595 ps, which holds for every register: the clock-tree check, which now
-judges the top's own registers too, finds 831.4 ps at SS and 614.7 ps at FF on a register behind the
-late slot leaf (the tiles' latest 650.5 ps at SS). Three kinds of change were tried at the tree stage (stronger
-trunk stages, repeater spacing, a clock entry on the east edge), and none brings every register
-within the target by the estimate (`runs/2026-12-27-clock-insertion.rst`). The noise study gives the
-specified number formats a NAND error probability of about 0.21 after 630 steps by its 1/16 decision
-rule (run `noise-1`, design review S1), which no implementation choice inside the requirements
-removes.
+The clock insertion misses 595 ps, which holds for every register. Three kinds of change were tried
+at the tree stage (stronger trunk stages, repeater spacing, a clock entry on the east edge), and none
+brings every register within the target by the estimate (`runs/2026-12-27-clock-insertion.rst`). The
+noise study gives the specified number formats a NAND error probability of about 0.21 after 630
+steps by its 1/16 decision rule (run `noise-1`, design review S1), which no implementation choice
+inside the requirements removes.
 
 **RTL freeze: commit 4ff8c3a.** The last RTL changes before the freeze gave each unit its own register
 of the core reset and kept the key port off the staging clock gates (design review D6 and D7). After the
@@ -73,13 +73,12 @@ run `top-place-4`.
 
 The figures below come from commits 4ff8c3a (coverage and top synthesis of the frozen RTL), 4570a58
 (bench and mutants of the frozen RTL), 1bc5d8c (the tile's layout and sign-off), a40ee22 (the changed
-RTL's bench, coverage, mutants and placement), 7042666 (the flow of the routed top of run
-`top-route-6`) and c5fd290 (that top's sign-off, own checks and views, with the constraints of
-aab3aa0), and from the runs named in `runs/`. The clock-tree check's figures on that top come from
-commit 825ab57, which judges every register, and its views check from 82bdbc5, which writes the top's
-Liberty views from flat timing. The flow commits after c5fd290 (the serial flow makefile, the route
-stage's repair in passes and the tree stage's far-load moves of 82bdbc5 and 6b6a020) have not built a
-routed top yet.
+RTL's bench, coverage, mutants and placement), and, for the routed top of run `top-route-7`, e716e43:
+its flow from the tree stage on (the placement is that of run `top-place-6`, flow of 7042666), its
+sign-off (run `top-signoff-8`) and its own checks, and from the runs named in `runs/`. The top's
+hand-off views and the views check's figures on them are still those of run `top-route-6` (commits
+c5fd290 and 82bdbc5): the views have not been written again from `top-route-7`. The grid of
+commit aa3bd4c (M5 straps every 5.4 um) has not built a routed top yet.
 
 ## Targets
 
@@ -91,25 +90,25 @@ routed top yet.
 | Coverage | 90% of lines and branches | top 100% of lines, 98.2% of branches; tile 100% and 100% | `signoff` coverage | met on RTL |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 groups | `signoff run signoff/bru_tile.toml`, run `tile-feed` | met |
 | Placed slack at SS | about 5% of the period (-47 ps or better) at both levels | tile +68.5 ps (run `tile-v2-flat`); top -15.8 ps with the changed RTL (run `top-place-5`; -101.1 ps at the frozen RTL) | placement with the fixed constraints, ideal clocks | met |
-| Clock, setup at SS | 0.938 ns with OCV | tile +14.7 ps (sign-off); top -350.2 ps on 1,414 endpoints (-11.9 ps at TT, FF met); the reset pins' bound passes (design review D11) | sign-off; runs `tile-feed`, `top-route-6` | tile met, top open |
-| Hold at SS and FF | no violation | tile +6.9 ps in both modes at SS, TT and FF; top -124.3 ps at SS and -158.6 ps at FF, both modes, from skew inside the top's clock tree (worst on the feeder's slot registers) | sign-off; runs `tile-feed`, `top-route-6` | tile met, top open |
+| Clock, setup at SS | 0.938 ns with OCV | tile +14.7 ps (sign-off); top -79.8 ps on 258 endpoints in func, into the SRAMs' write data (shift, TT and FF met); the reset pins' bound passes (design review D11) | sign-off; runs `tile-feed`, `top-route-7` | tile met, top open |
+| Hold at SS and FF | no violation | tile +6.9 ps in both modes at SS, TT and FF; top -4.5 ps at SS on 3 endpoints and -38.3 ps at FF on 150, both modes, all at the key port's staging | sign-off; runs `tile-feed`, `top-route-7` | tile met, top open |
 | Tile utilization | 56% | 55.4% after routing (51.0% at placement) | cell-mix check | met |
 | Tile aspect | about 2.5 : 1 | 2.52 (69.45 x 174.67 um) | floorplan check | met |
-| SLVT share | at most 28% of cells | tile 7.3%; top 25.5% (run `top-route-6`) | cell-mix check | met |
-| Hold buffers | under 10% of cell area | tile 5.61%; top 5.36% (run `top-route-6`) | cell-mix check | met |
+| SLVT share | at most 28% of cells | tile 7.3%; top 24.5% (run `top-route-7`) | cell-mix check | met |
+| Hold buffers | under 10% of cell area | tile 5.61%; top 6.59% (run `top-route-7`) | cell-mix check | met |
 | Re-pairing depth | 8 to 24 entries, nearest 28,000 tile cells | 24 entries (three sets of eight); 16 would need a bubble every round and miss the step goal | plan, section Re-pairing depth | set |
 | Tile cells | estimate 28,000, ceiling 56,000 | 36,362 | tile synthesis | over the estimate, under the ceiling |
 | Top cells | estimate 70,000 (corrected from 16,000 after synthesis of the full design, plan section Floorplan), ceiling 140,000 | 73,731 at synthesis with the changed RTL; 67,249 routed, buffers and ties aside (at most 210,000) | top synthesis, run `top-place-6`; `signoff` size, run `top-route-6` | met |
-| Link pins face each other | zero offset, on track | 7,410 tile pairs and 3,286 row entry pins at 0 nm | link-pin check, run `top-route-6` | met |
+| Link pins face each other | zero offset, on track | 7,410 tile pairs and 3,286 row entry pins at 0 nm | link-pin check, run `top-route-7` | met |
 | Top outline | about 1.6 : 1, keep-out 30 x 30 um | 590 x 364 um (1.62), keep-out clear | floorplan check, run `top-place-3` | met at placement |
 | Channels | at most 10 um | 7.93 um between tiles, 9.91 um between rows | cell-mix check | met |
-| Clock skew and insertion | 100 ps across tiles, 595 ps for every register | skew across all tiles 57.6 ps at SS; insertion 831.4 ps at SS and 614.7 ps at FF on the top's latest register (the tiles' 650.5 ps at SS), top registers 650 ps on average against the tiles' 620 to 625; tree-stage attempts in `runs/2026-12-27-clock-insertion.rst` and `runs/2026-12-27-clock-spread.rst` | clock-tree check, run `top-route-6` | skew met, insertion open |
-| Flat timing across levels | no violation at SS and FF, both modes | tile to tile: setup +312 ps, hold +16.4 ps or better; top to `u_tile_north_0` setup -78.0 ps at SS (4 endpoints); from the first tiles to the top hold -45.1 ps at SS and -88.8 ps at FF | flat-timing check, run `top-route-6` | open |
+| Clock skew and insertion | 100 ps across tiles, 595 ps for every register | skew across all tiles 57.6 ps at SS and 41.5 ps at FF; insertion 751.2 ps at SS (latest `u_bank_12`, the tiles' latest 648.5 ps) and 521.8 ps at FF; tree-stage attempts in `runs/2026-12-27-clock-insertion.rst` and `runs/2026-12-27-clock-spread.rst` | clock-tree check, run `top-route-7` | skew met, insertion open at SS |
+| Flat timing across levels | no violation at SS and FF, both modes | SS passes in both modes (setup +17.0 ps, hold +44.3 ps at the boundary; tile to tile setup +311.2 ps); FF misses hold by 7.5 ps on 23 endpoints out of `u_tile_north_0` into the top, both modes | flat-timing check, run `top-route-7` | open at FF |
 | Scan shift | every chain shifts | tile: 8 segments, longest 746 flops; top: 8 chains, longest 7,420 flops | scan shift simulation, runs `tile-eco-B`, `top-route-5` | met |
 | Top global route | no overflow (design review R8) | none after the extra iterations, also with the new grid | runs `top-grt-3`, `top-grt-5`, `top-grt-6`; `runs/trona_bru_congestion.png` (run `top-grt-6`) | met at global route |
-| Static IR drop | 3% a rail (2.5% top, 0.5% tile) | tile 0.32% (VDD) and 0.34% (VSS); top 3.48% and 3.30% with the new grid (6.14% and 7.33% before) | `signoff` ir, runs `tile-feed`, `top-route-6` | tile met, top open |
-| Top detailed route | no violation, GDS | 0 violations after seven passes (2 h 51 min, 12 threads), GDS merged with the buffered tile | run `top-route-6` | met |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (runs `tile-feed`, `tile-feed-2`); top SIGNOFF FAIL: its second whole run on the layout of `top-route-6` (run `top-signoff-7`, commit f0e5b67) passes 24 groups, size and the levels check among them, leaves slack, clocks, electrical and ir open, and failed levels only on its stale pending row, since removed | `signoff run`, runs `tile-feed`, `top-route-6`, `top-signoff-7` | open at the top |
+| Static IR drop | 3% a rail (2.5% top, 0.5% tile) | tile 0.32% (VDD) and 0.34% (VSS); top 2.34% on both rails (3.48% and 3.30% in run `top-route-6`), so 2.68% a rail in all | `signoff` ir, runs `tile-feed`, `top-route-7` | met |
+| Top detailed route | no violation, GDS | 0 violations after eight passes (3 h 12 min, 12 threads), GDS merged with the buffered tile | run `top-route-7` | met |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (runs `tile-feed`, `tile-feed-2`); top not signed off: the whole run on the layout of `top-route-7` (run `top-signoff-8`, commit e716e43) was in its DRC group when this was written, with slack and electrical open and LVS, routing, size, power, equivalence, gate-level runs and the constraint groups passing; the static drop meets its limit | `signoff run`, runs `tile-feed`, `top-signoff-8` | open at the top |
 
 ## Verification
 
@@ -217,7 +216,7 @@ judges every level (`signoff help`). Only its verdict SIGNOFF PASS means signed 
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing check (about 17 minutes on this machine from a clean clone with an empty HOME, run `ci-13`): model self-tests, the staging proof, `signoff` lock, design, bench, coverage and mutants at both levels, the tile flow through global placement, `signoff --early` at both levels (run by `.ci/run`) |
+| `make test` | the landing check (about 15 minutes on this machine from a clean clone with an empty HOME, run `ci-14`): model self-tests, the staging proof, `signoff` lock, design, bench, coverage and mutants at both levels, the tile flow through global placement, `signoff --early` at both levels (run by `.ci/run`) |
 | `make proof` | the key buffer's staging proof in SBY |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make unit-benches` | the unit benches of the tile, key buffer, decomposer and register port |
