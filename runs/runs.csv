@@ -73,3 +73,4 @@ top-cts-8,trona_bru,tree stage on the placement of top-place-7 (as top-cts-7),-8
 top-route-7,trona_bru,detailed route fill final report and GDS of top-grt-10 (12 threads; router 3 h 12 min; 37.3 GB at most),-79.8 (sign-off),-4976 (sign-off; SS func),-38.3 at FF on 150 endpoints (sign-off; key staging only),0 (from top-grt-10),0 (router),not counted,not counted,2026-12-27-top-route-7.rst
 top-signoff-8,trona_bru,whole sign-off of the layout of top-route-7 at commit e716e43 (see the record for the verdict),-79.8 (sign-off),-4976,-38.3 at FF (sign-off),0,0 (router),not counted,not counted,2026-12-27-top-route-7.rst
 ci-14,project,make test from a clean clone with an empty HOME at commit 375895e (pass; 901 s),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
+ci-15,project,make test from a clean clone with an empty HOME at commit 092df15 (pass; 1331 s while the top's sign-off ran),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
