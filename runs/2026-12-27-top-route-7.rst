@@ -161,10 +161,14 @@ Sign-off (run ``top-signoff-8``)
 
 The whole ``signoff run`` of ``trona_bru`` on this layout, at 10 cores, in a checkout at commit
 e716e43 with the build of this run (the lock is not compared there, since that checkout has no lock
-folder beside it). When this record was written the run was still in its DRC group (339 of its
-437 windows after 82 minutes), and its clocks and levels groups had not reported. The groups that
-had reported, against run ``top-signoff-7`` on the layout of run ``top-route-6``: LVS, equivalence,
-the gate-level runs, routing, power, size, macros and the constraint groups pass, and:
+folder beside it). It took 1 h 56 min and ends::
+
+    SIGNOFF FAIL trona_bru (not signed off): 24 passed; failed: ir; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+DRC (1 h 52 min), LVS, equivalence, the gate-level runs, routing, power (486.6 mW), size, macros,
+levels and the constraint groups pass. The ir group failed only on its pending row, which had
+nothing left to fail under it and is removed. Against run ``top-signoff-7`` on the layout of run
+``top-route-6``:
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +191,13 @@ the gate-level runs, routing, power, size, macros and the constraint groups pass
    * - static drop, VDD and VSS
      - 3.48% and 3.30%
      - 2.34% and 2.34% (limit 2.5%)
+   * - port skew at SS (limit 46.9 ps)
+     - 109.5 ps, at the key staging
+     - 51.5 ps on 53 of 1,227 port registers (``u_ciphertext_port/queue_0[14]`` at 699.3 ps, mean
+       647.8 ps); TT and FF within the limit
+   * - clock slew at TT (limit 60 ps)
+     - 296 ps on 181 pins
+     - 150.1 ps on 235 pins (``u_key_buffer/staging[5].word[116]``)
 
 The worst setup path runs from ``u_feeder/u_return_south/slots[3].return_addr[9]`` into
 ``u_bank_1/u_macro/wd_in[92]``. The SRAM's clock lands 57 ps before the launch register's (613.8

@@ -71,6 +71,6 @@ top-grt-10,trona_bru,repair pass after the whole route on the written global rou
 top-place-7,trona_bru,floorplan and global placement with M5 straps every 5.4 um and the SRAM grid's halo at 0.5 um (synthesis of top-place-6),n/a,n/a,n/a,n/a,n/a,not counted,not counted,2026-12-27-top-route-7.rst
 top-cts-8,trona_bru,tree stage on the placement of top-place-7 (as top-cts-7),-8.2 (placement parasitics; start of the route stage),-12.5,-30.8 (placement parasitics; start of the route stage),n/a,n/a,not counted,not counted,2026-12-27-top-route-7.rst
 top-route-7,trona_bru,detailed route fill final report and GDS of top-grt-10 (12 threads; router 3 h 12 min; 37.3 GB at most),-79.8 (sign-off),-4976 (sign-off; SS func),-38.3 at FF on 150 endpoints (sign-off; key staging only),0 (from top-grt-10),0 (router),not counted,not counted,2026-12-27-top-route-7.rst
-top-signoff-8,trona_bru,whole sign-off of the layout of top-route-7 at commit e716e43 (see the record for the verdict),-79.8 (sign-off),-4976,-38.3 at FF (sign-off),0,0 (router),not counted,not counted,2026-12-27-top-route-7.rst
+top-signoff-8,trona_bru,whole sign-off of the layout of top-route-7 at commit e716e43 (SIGNOFF FAIL; 24 groups pass with drc lvs size and levels; ir failed only on its stale pending row),-79.8 (sign-off),-4976,-38.3 at FF (sign-off),0,0 (router),not counted,not counted,2026-12-27-top-route-7.rst
 ci-14,project,make test from a clean clone with an empty HOME at commit 375895e (pass; 901 s),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
 ci-15,project,make test from a clean clone with an empty HOME at commit 092df15 (pass; 1331 s while the top's sign-off ran),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)

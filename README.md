@@ -25,9 +25,9 @@ The newest routed top (`trona_bru`, run `top-route-7`) adds two fixes to the lay
 the route stage repairs on the global route's parasitics, with a last pass after its whole global
 route (runs `top-grt-9` and `top-grt-10`: setup -6.0 ps, hold -26.2 ps and no slew violation at that
 stage, no overflow). It is detailed-routed with no violation in 3 h 12 min at 12 threads and merged
-to GDS. Its whole `signoff` run (run `top-signoff-8`) was still in its DRC group when this was written. Of
-its other groups, LVS, equivalence, the gate-level runs, routing, power, size and the constraint
-groups pass, and the static drop meets its limit. It leaves open:
+to GDS. Its whole `signoff` run (run `top-signoff-8`) passes 24 groups, DRC, LVS, equivalence, the gate-level
+runs, routing, power, size and the levels check among them, and the static drop meets its limit (its
+group failed only on its stale pending row, since removed). It gives SIGNOFF FAIL and leaves open:
 
 * setup at SS in func, -79.8 ps on 258 endpoints into the SRAMs' write data (-350.2 ps on 1,414 in
   run `top-route-6`); shift, TT and FF meet setup;
@@ -35,8 +35,8 @@ groups pass, and the static drop meets its limit. It leaves open:
   where the staging registers' clocks spread over 70 ps and each key input feeds the same word of all
   eight entries through one buffer, so no delay on it serves every entry;
 * slew, 346 pins at SS, worst 449.8 ps (2,321 pins and 890 ps before);
-* clocks, whose figures the run had not yet reported (port skew at the key port's staging 109.5 ps
-  against 46.9 ps, and clock slew at TT, in run `top-route-6`).
+* clocks: port skew 51.5 ps at SS against 46.9 ps on 53 of 1,227 port registers (109.5 ps before),
+  and clock slew at TT up to 150.1 ps against 60 ps on 235 pins, worst at the key port's staging.
 
 The static drop passes now at 2.34% on both rails (3.48% and 3.30% before), and with the tile's 0.34%
 the sum is within 3%. Its worst points sit on rails that the grid feeds from far, the same rails as
@@ -108,7 +108,7 @@ commit aa3bd4c (M5 straps every 5.4 um) has not built a routed top yet.
 | Top global route | no overflow (design review R8) | none after the extra iterations, also with the new grid | runs `top-grt-3`, `top-grt-5`, `top-grt-6`; `runs/trona_bru_congestion.png` (run `top-grt-6`) | met at global route |
 | Static IR drop | 3% a rail (2.5% top, 0.5% tile) | tile 0.32% (VDD) and 0.34% (VSS); top 2.34% on both rails (3.48% and 3.30% in run `top-route-6`), so 2.68% a rail in all | `signoff` ir, runs `tile-feed`, `top-route-7` | met |
 | Top detailed route | no violation, GDS | 0 violations after eight passes (3 h 12 min, 12 threads), GDS merged with the buffered tile | run `top-route-7` | met |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (runs `tile-feed`, `tile-feed-2`); top not signed off: the whole run on the layout of `top-route-7` (run `top-signoff-8`, commit e716e43) was in its DRC group when this was written, with slack and electrical open and LVS, routing, size, power, equivalence, gate-level runs and the constraint groups passing; the static drop meets its limit | `signoff run`, runs `tile-feed`, `top-signoff-8` | open at the top |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (runs `tile-feed`, `tile-feed-2`); top SIGNOFF FAIL: the whole run on the layout of `top-route-7` (run `top-signoff-8`, commit e716e43) passes 24 groups, DRC, LVS, size and levels among them, leaves slack, clocks and electrical open, and failed ir only on its stale pending row, since removed | `signoff run`, runs `tile-feed`, `top-signoff-8` | open at the top |
 
 ## Verification
 
