@@ -275,3 +275,11 @@ On the new floorplan (run ``top-place-7``) the farthest rail point from a stack 
 and 5.2 um on VSS, against 24.4 and 8.7 um before. The M5 straps take about 9% of M5's tracks, twice
 as many as before. Whether the drop meets 2.5% is known only from sign-off of a routed top with
 this grid.
+
+The next top with this grid went through the tree stage and the whole route stage, the last pass
+included (runs ``top-cts-8`` and ``top-grt-11``, 4 h 51 min at 3 threads). Its first global route
+has no overflow, with M5 at 38.2% of its capacity (36.1% in run ``top-grt-9``). After the stage:
+setup -19.7 ps (total -21.5 ps), hold -71.0 ps, no slew or capacitance violation, and no congestion
+message. The hold misses are the key port's staging again, worse than in run ``top-grt-10``
+(-26.2 ps), so this top waits for a fix of the key port's tree before its detailed route.
+

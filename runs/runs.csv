@@ -74,3 +74,4 @@ top-route-7,trona_bru,detailed route fill final report and GDS of top-grt-10 (12
 top-signoff-8,trona_bru,whole sign-off of the layout of top-route-7 at commit e716e43 (SIGNOFF FAIL; 24 groups pass with drc lvs size and levels; ir failed only on its stale pending row),-79.8 (sign-off),-4976,-38.3 at FF (sign-off),0,0 (router),not counted,not counted,2026-12-27-top-route-7.rst
 ci-14,project,make test from a clean clone with an empty HOME at commit 375895e (pass; 901 s),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
 ci-15,project,make test from a clean clone with an empty HOME at commit 092df15 (pass; 1331 s while the top's sign-off ran),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
+top-grt-11,trona_bru,global route of the next top with the denser grid (tree of top-cts-8; repair passes and the last pass after the whole route; 4 h 51 min at 3 threads),-19.7 (global route parasitics),-21.5,-71.0 (global route parasitics; key staging),0 (no congestion message),n/a,not counted,not counted,2026-12-27-top-route-7.rst

@@ -42,8 +42,9 @@ The static drop passes now at 2.34% on both rails (3.48% and 3.30% before), and 
 the sum is within 3%. Its worst points sit on rails that the grid feeds from far, the same rails as
 before (`runs/2026-12-27-top-route-7.rst`), so the margin depends on which cells land there. The next
 top (runs `top-place-7`, `top-cts-8`, `top-grt-11`) has M5 straps every 5.4 um and the SRAM grid's
-halo at 0.5 um, which bring the farthest rail point from a stack from 24.4 to 5.2 um. It is in
-the route stage's repair (run `top-grt-11`) and has not been routed.
+halo at 0.5 um, which bring the farthest rail point from a stack from 24.4 to 5.2 um. At global
+route (run `top-grt-11`) it has no overflow, setup -19.7 ps and hold -71.0 ps, the hold misses
+again at the key port's staging, and it has not been detailed-routed.
 
 Flat timing across both levels (the project's own check) passes at SS in both modes (setup +17.0 ps,
 hold +44.3 ps at the boundary) and misses hold at FF by 7.5 ps on 23 endpoints out of
