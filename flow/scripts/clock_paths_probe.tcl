@@ -5,11 +5,9 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 if {[grt::have_routes]} { estimate_parasitics -global_routing } else { estimate_parasitics -placement }
 report_worst_slack -max -digits 1
-proc up {iterm} {
-  set net [$iterm getNet]
-  foreach it [$net getITerms] { if {[$it isOutputSignal]} { return $it } }
-  return NULL
-}
+source [file join [file dirname [info script]] eco_procs.tcl]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set found 0
 set out [open $::env(PROBE_OUT) w]
 foreach pin [get_pins -hierarchical */CLK] {
   set name [get_full_name $pin]
@@ -19,14 +17,16 @@ foreach pin [get_pins -hierarchical */CLK] {
   set it [sta::sta_to_db_pin $pin]
   set chain {}
   while {1} {
-    set d [up $it]
+    set d [driver_iterm [$it getNet]]
     if {$d eq "NULL"} break
     set inst [$d getInst]
-    lappend chain [format "%s:%s@%.1f,%.1f" [$inst getName] [[$inst getMaster] getName] [expr {[[$inst getBBox] xMin]/1000.0}] [expr {[[$inst getBBox] yMin]/1000.0}]]
+    lappend chain [format "%s:%s@%.1f,%.1f" [$inst getName] [[$inst getMaster] getName] [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] yMin] / double($dbu)}]]
     set it [$inst findITerm A]
     if {$it eq "NULL"} { set it [$inst findITerm CLK] }
     if {$it eq "NULL"} break
   }
   puts $out [format "%s %.1f %.1f %d %s" $name $a $b [llength $chain] [join $chain " "]]
+  incr found
 }
 close $out
+if {$found == 0} { error "clock_paths_probe: no key staging clock pin found" }
