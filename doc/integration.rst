@@ -237,43 +237,59 @@ ports are clocked at the unit's mean register arrival. Any difference comes out 
 below. The specification allows 595 ps of insertion inside the unit and 100 ps of skew across all
 tiles. In shift both clocks must come from one tester clock and rise together at the unit's pins.
 
-The figures below are still to be filled from the sign-off of the next routed top. Where run
-``top-route-5`` gave one it is shown, but that top was balanced to tile views that counted a
-driving cell into their insertion (design review D10), so its figures do not describe the next top.
-The figure of its timing view rests on the tile's views and the SRAMs' typical model, so it is an
-estimate.
+The figures below come from the routed top of run ``top-route-7``: the flat ones from the
+clock-tree check (``flow/checks/clock_tree_check.tcl``) with the routed tile inside, the port figures
+from its sign-off run ``top-signoff-8``. That top is not signed off, and its timing view has not been
+written, so the view's clock tree path is still open. Every figure rests on the SRAMs' typical
+model, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, to be filled
+   * - Figure
      - SS
+     - TT
      - FF
-     - Run ``top-route-5``
    * - ``clk`` insertion to the latest tile register (flat)
-     - open
-     - open
-     - 653.0 ps at SS, 435.0 ps at FF
+     - 648.5 ps
+     - not run
+     - 431.5 ps
    * - ``clk`` skew across all tiles' registers (flat)
-     - open
-     - open
-     - 59.1 ps at SS, 42.7 ps at FF
-   * - ``clk`` mean arrival at the top's own registers (flat)
-     - open
-     - open
-     - 732 ps at SS, 501 ps at FF (tile means 620 to 627 ps and 412 to 417 ps)
+     - 57.6 ps
+     - not run
+     - 41.5 ps
+   * - ``clk`` mean arrival at the top's own registers (flat; tile means 617.5 to 622.8 ps at SS,
+       409.5 to 413.2 ps at FF)
+     - 648.0 ps
+     - not run
+     - 433.6 ps
+   * - ``clk`` latest clock pin of the unit (flat; ``u_bank_12`` at SS, the feeder at FF)
+     - 751.2 ps
+     - not run
+     - 521.8 ps
+   * - ``clk`` mean arrival at the registers (sign-off)
+     - 647.8 ps
+     - 509.4 ps
+     - 433.5 ps
+   * - skew of the ``clk`` port registers to their mean (sign-off, limit 46.9 ps)
+     - 51.5 ps
+     - 42.7 ps
+     - 44.1 ps
+   * - ``reg_clk`` mean arrival at the registers (sign-off)
+     - 154.5 ps
+     - 114.6 ps
+     - 93.9 ps
+   * - skew of the ``reg_clk`` port registers to their mean (sign-off)
+     - 6.2 ps
+     - 6.3 ps
+     - 6.8 ps
    * - ``clk`` clock tree path of the timing view
      - open
      - open
-     - 773.3 ps at SS, 614.9 ps at TT, 528.2 ps at FF
-   * - skew of the key port's registers to the mean
      - open
-     - open
-     - 64.7 ps at SS, 59.8 ps at FF, against sign-off's 46.9 ps
-   * - ``reg_clk`` insertion and skew
-     - open
-     - open
-     - none recorded
+
+The insertion misses the specification's 595 ps at SS at the top's own clock pins, and the port skew
+misses at SS (``u_ciphertext_port/queue_0[14]`` at 699.3 ps). Both are open in the pending list.
 
 The view gives ``reg_clk`` only OpenSTA's own earliest and latest arrivals, not the mean from which
 the register port's budgets count, so the parent has no balance point for it from the views yet.

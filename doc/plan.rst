@@ -907,6 +907,18 @@ Clock tree and power
 * We plan about 280 ps inside the tile and 300 ps from the port to a tile's pin, against the 595 ps
   insertion target, with a skew of 100 ps or less across all tiles. SRAM clock pins join the register
   tree after clock-tree synthesis.
+* The tree builder clusters a clock net's sinks only above 200 of them. Below that its branch
+  buffers drive the registers directly, and in run ``top-route-7`` one key staging entry's 124
+  registers came out on leaves of 3 to 21 registers, one at 153 ps of slew. So before the tree is
+  built, every clock gate with at most 200 registers spread over more than 50 um is copied, one
+  copy for each group of about 16 registers within 60 um of half-perimeter, placed at the group's
+  centre with the same enable (``clock_gate_split.tcl``).
+* The port budgets count from the mean clock arrival of the port registers, and each of them must
+  lie within 5% of the period (46.9 ps) of that mean. Once the tree is built, each gate or lone
+  register on a ``clk`` port path that lies more than 8 ps from the mean moves to the net of the
+  ungated tree, within 80 um, that brings it nearest the mean (``port_clock_balance.tcl``). This
+  also brings the eight staging entries that share each key input to one arrival, which hold repair
+  needs, since one buffer serves all eight.
 * Tile grid: rails on M1 and M2, straps on M5 and M6, power pins on M6. Top grid: rails in the
   standard-cell areas with a pair of M5 straps every 5.4 um (10.8 um up to run ``top-route-7``), M5
   straps over the SRAMs, M7 straps over the tiles, and an M8 and M9 mesh, widest over the SRAM

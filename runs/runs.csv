@@ -75,3 +75,8 @@ top-signoff-8,trona_bru,whole sign-off of the layout of top-route-7 at commit e7
 ci-14,project,make test from a clean clone with an empty HOME at commit 375895e (pass; 901 s),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
 ci-15,project,make test from a clean clone with an empty HOME at commit 092df15 (pass; 1331 s while the top's sign-off ran),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
 top-grt-11,trona_bru,global route of the next top with the denser grid (tree of top-cts-8; repair passes and the last pass after the whole route; 4 h 51 min at 3 threads),-19.7 (global route parasitics),-21.5,-71.0 (global route parasitics; key staging),0 (no congestion message),n/a,not counted,not counted,2026-12-27-top-route-7.rst
+top-cts-9,trona_bru,tree stage on the placement of top-place-7 with clock gates copied for each 16 registers (2 threads),+0.05 (placement parasitics),n/a,-0.03,n/a,n/a,not counted,not counted,2026-12-28-key-port-tree.rst
+top-cts-10,trona_bru,tree stage as top-cts-9 with each copy's registers within 60 um (port registers 697.4 to 800.8 ps at SS),+0.002 (placement parasitics),n/a,-40.7 (key staging),n/a,n/a,not counted,not counted,2026-12-28-key-port-tree.rst
+top-cts-11,trona_bru,tree stage as top-cts-10 with each port's gates behind a root buffer (dropped; gate clock slew 89.3 ps),+0.49 (placement parasitics),n/a,-29.7,n/a,n/a,not counted,not counted,2026-12-28-key-port-tree.rst
+top-cts-12,trona_bru,tree stage as top-cts-10 with the port balance in three passes (stopped in timing repair),n/a,n/a,n/a,n/a,n/a,not counted,not counted,2026-12-28-key-port-tree.rst
+top-cts-13,trona_bru,tree stage as top-cts-10 with the port balance in two passes (port registers 750.3 to 778.3 ps at SS),+0.21 (placement parasitics),n/a,-1.2,n/a,n/a,not counted,not counted,2026-12-28-key-port-tree.rst

@@ -98,6 +98,11 @@ foreach {iterm root} $::sram_clocks {
   $iterm connect $net
 }
 
+# PORT REGISTERS
+if {[info exists ::env(CLOCK_PORT_BALANCE)]} {
+  source [file join [file dirname [info script]] port_clock_balance.tcl]
+}
+
 # PORT BUDGETS
 # The budgets count from the mean clock arrival, which exists only once the tree is built, so the constraints are
 # read again before timing repair.

@@ -33,3 +33,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   lappend ::tile_clocks $iterm
   $iterm disconnect
 }
+
+# CLOCK GATES
+if {[info exists ::env(CLOCK_GATE_GROUP)]} {
+  source [file join [file dirname [info script]] clock_gate_split.tcl]
+}

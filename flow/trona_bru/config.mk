@@ -73,6 +73,17 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 # The sink split and the far-load limit of the tree stage (cts_setup.tcl, cts_far_loads.tcl).
 export CTS_UNBALANCE_RATIO = 0.8
 export CTS_FAR_LOAD_LIMIT = 80
+# Clock gates whose registers spread over more than 50 um get a copy for each 16 registers, each group within
+# 60 um of half-perimeter (clock_gate_split.tcl).
+export CLOCK_GATE_GROUP = 16
+export CLOCK_GATE_SPREAD = 50
+export CLOCK_GATE_GROUP_SPREAD = 60
+# Gates and registers of the clock's port paths move to tree nets that bring them within 8 ps of their mean, within
+# 80 um; the limit is 5% of the period (port_clock_balance.tcl).
+export CLOCK_PORT_BALANCE = key_* ct_in_* ct_out_*
+export CLOCK_PORT_TOLERANCE = 8
+export CLOCK_PORT_REACH = 80
+export CLOCK_PORT_LIMIT = 46.9
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -86,7 +97,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Slew and hold repair on the global route's parasitics, in the route's own session (run top-route-6 routed with
 # 2,321 pins over the slew limit, which placement parasitics had hidden).
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_route_repair.tcl
-export TOP_ROUTE_SLEW_MARGIN = 20
+# Sign-off's extraction gave the 346 pins over the limit in run top-route-7 1.13 to 1.77 times their slew on the
+# global route's parasitics (median 1.46), so the margin is 40% rather than 20%.
+export TOP_ROUTE_SLEW_MARGIN = 40
 # The bound of moves for each of its timing passes.
 export TOP_ROUTE_REPAIR_ITERATIONS = 3000
 

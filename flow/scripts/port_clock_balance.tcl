@@ -1,0 +1,168 @@
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  return $sinks
+}
+
+# A leaf of the free register tree: a buffer whose net reaches the clock port through buffers alone.
+proc free_tree {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { return 1 }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# PORT REGISTERS
+set port_registers [dict create]
+foreach port [get_ports -quiet $::env(CLOCK_PORT_BALANCE)] {
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set pins [get_fanin -to $port -startpoints_only -flat]
+  }
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL"} { dict set port_registers [$inst getName] $clock }
+  }
+}
+
+# ATTACH POINTS
+# Each port register belongs to the first clock gate above it, or stands alone. A gate is moved by the pin at the
+# head of its own delay chain, the chain that the tree builder put in front of it for latency, so that the chain
+# goes with it.
+set units [dict create]
+foreach {name clock} $port_registers {
+  set net [$clock getNet]
+  set head $clock
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set head [$inst findITerm CLK]
+      set net [$head getNet]
+      while {[llength [clock_sinks $net]] == 1} {
+        set upper [net_driver $net]
+        if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} break
+        set head [[$upper getInst] findITerm A]
+        set net [$head getNet]
+      }
+      break
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    if {[free_tree $net]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  dict lappend units $head $clock
+}
+
+# ATTACH NETS
+# Any net of the free register tree can take a gate: the tree builder hangs gates above the register leaves, by the
+# delay of the tree below them. Each net is listed with the arrival and place of each of its clock pins. Nets to
+# SRAMs and tiles are left out.
+proc attach_points {block} {
+  set points {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {![free_tree $net]} continue
+    set sinks [clock_sinks $net]
+    if {[llength [lsearch -all -inline -not [lmap iterm $sinks { [[$iterm getInst] getMaster] isBlock }] 0]]} continue
+    foreach iterm $sinks {
+      lappend points [list $net [pin_arrival $iterm] {*}[inst_center [$iterm getInst]]]
+    }
+  }
+  return $points
+}
+
+# BALANCE
+# Budgets at a port count from the mean clock arrival of its registers, and each register must lie within 5% of
+# the period of that mean. Every gate or lone register that lies more than CLOCK_PORT_TOLERANCE from the mean
+# moves to the net of the free tree, within reach, whose arrival at a pin nearby brings it nearest the mean. A net
+# takes at most four moved units, so that its own arrival stays.
+proc port_spread {units} {
+  set arrivals {}
+  dict for {head clocks} $units {
+    foreach clock $clocks { lappend arrivals [pin_arrival $clock] }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set arrivals [lsort -real $arrivals]
+  set over 0
+  foreach arrival $arrivals {
+    if {abs($arrival - $mean) > $::env(CLOCK_PORT_LIMIT)} { incr over }
+  }
+  return [list $mean [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals] $over]
+}
+
+set tolerance $::env(CLOCK_PORT_TOLERANCE)
+set reach [expr {$::env(CLOCK_PORT_REACH) * $microns}]
+set taken [dict create]
+# The arrival at a pin nearby leaves out the wire to the gate, which made moved gates land 16 ps late on average,
+# so nearer pins are preferred by 0.2 ps a micron, and a second pass corrects what is left. A third pass widened
+# the spread again, from 28 to 47 ps (run top-cts-12).
+set distance_cost 0.2
+foreach pass {1 2} {
+  lassign [port_spread $units] target low high count over
+  utl::info FLW 950 [format "pass %d: %d port registers in %d units, %.1f to %.1f ps, mean %.1f ps, %d over %s ps" \
+    $pass $count [dict size $units] $low $high $target $over $::env(CLOCK_PORT_LIMIT)]
+  set points [attach_points $block]
+  set moved 0
+  dict for {head clocks} $units {
+    set arrivals [lmap clock $clocks { pin_arrival $clock }]
+    set unit_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set error [expr {abs($unit_arrival - $target)}]
+    if {$error <= $tolerance} continue
+    set offset [expr {$unit_arrival - [pin_arrival $head]}]
+    set old_net [$head getNet]
+    lassign [inst_center [$head getInst]] x y
+    set best ""
+    foreach point $points {
+      lassign $point net arrival point_x point_y
+      if {$net eq $old_net || abs($point_x - $x) + abs($point_y - $y) > $reach} continue
+      if {[dict exists $taken $net] && [dict get $taken $net] >= 4} continue
+      set distance [expr {double(abs($point_x - $x) + abs($point_y - $y)) / $microns}]
+      set point_error [expr {abs($arrival + $offset - $target)}]
+      set cost [expr {$point_error + $distance_cost * $distance}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $point_error] }
+    }
+    if {$best eq "" || [lindex $best 2] >= $error - 2.0} continue
+    $head disconnect
+    $head connect [lindex $best 1]
+    dict incr taken [lindex $best 1]
+    incr moved
+  }
+  estimate_parasitics -placement
+  utl::info FLW 951 "pass $pass: $moved units moved"
+}
+lassign [port_spread $units] mean low high count over
+utl::info FLW 952 [format "port registers %.1f to %.1f ps, mean %.1f ps, %d over %s ps" $low $high $mean $over \
+  $::env(CLOCK_PORT_LIMIT)]

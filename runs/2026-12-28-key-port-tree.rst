@@ -1,0 +1,130 @@
+The port registers' clock tree
+==============================
+
+Sign-off of run ``top-route-7`` left three misses at the key port's staging registers: hold at
+every corner (-38.3 ps at FF on 150 endpoints), clock slew at TT (150.1 ps against 60 ps on 235
+pins, 232 of them staging registers) and, at SS, port skew (51.5 ps against 46.9 ps). This record
+finds the cause in the tree builder, fixes it at the tree stage on the placement of run
+``top-place-7``, and starts the route stage of that tree (runs ``top-cts-9`` to ``top-cts-13``,
+``top-grt-12``).
+
+Cause
+-----
+
+Each staging entry has one clock gate for its 124 registers, and the eight entries' registers are
+interleaved, one of each entry beside each key input, over about 100 x 70 um. The tree builder
+clusters a net's sinks only when it has more than 200; for fewer it builds an H-tree whose branch
+buffers drive the registers directly. In run ``top-cts-8`` (log ``4_1_cts.log``)::
+
+    [INFO CTS-0098] Clock net "u_key_buffer\/staging\[5\].entry_clk"
+    [INFO CTS-0099]  Sinks 135
+    [INFO CTS-0100]  Leaf buffers 0
+    [INFO CTS-0101]  Average sink wire length 85.70 um
+
+Read on the routed top of run ``top-route-7`` with the flow's extraction, entry 5's sixteen leaves
+drive 3 to 20 registers each, and ``clknet_4_5_0`` drives 20 registers at 153.1 ps of slew at SS
+(79.6 ps on the next one). The entries' registers spread over 40 ps inside one entry and the
+entries differ by 20 ps more, so the eight registers that share one key input land up to 70 ps
+apart. Hold repair then finds no delay on the shared input net that serves all eight: entry 3's
+copy of word 69 needs delay while entry 0's has 51.4 ps of setup (run ``top-route-7``'s record).
+
+Fix
+---
+
+- Before the tree (``flow/scripts/clock_gate_split.tcl``, from ``cts_setup.tcl``): each clock gate
+  with at most 200 registers that spread over more than 50 um of half-perimeter is copied, one copy
+  for each group of about 16 registers, placed at the group's centre with the same clock, enable and
+  test enable. Groups are cut along the longer side of their box, and a group is halved again while
+  it spreads over more than 60 um. 34 gates qualify (the eight staging entries, the feeder's eight return
+  slots and eight lanes, the ciphertext port's four gates, the decomposer's four captures, the key
+  table's gate and the sequencer's edge gate), and 254 copies are added.
+- After the tree (``flow/scripts/port_clock_balance.tcl``, from ``cts_repair.tcl``): the registers
+  on paths to and from the ``clk`` ports (``key_*``, ``ct_in_*``, ``ct_out_*``) are found by
+  timing. Each gate that serves them, with the delay chain the tree builder put in front of it, or
+  each lone register, that lies more than 8 ps from their mean arrival moves to the net of the
+  ungated tree, within 80 um, whose arrival at a pin nearby brings it nearest the mean. A near pin
+  costs 0.2 ps a micron less, because the arrival there leaves out the wire to the gate. Two passes
+  are run.
+
+Tree-stage runs
+---------------
+
+All start from the placement of run ``top-place-7``. Arrivals are at SS on placement parasitics,
+after the tree stage's timing repair unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Staging leaf slew, worst (ps)
+     - Port registers (ps)
+     - Hold after repair (ps)
+   * - ``top-cts-8``
+     - stock gates
+     - 120.6
+     - staging 686.0 to 772.7
+     - -42.8 (``u_bank_7`` address)
+   * - ``top-cts-9``
+     - copies of 16 registers
+     - 60.1 (a group of 16 over 42 x 46 um)
+     - staging 695.7 to 779.7
+     - -0.03
+   * - ``top-cts-10``
+     - copies within 60 um
+     - 36.1
+     - 697.4 to 800.8, 78 over 46.9 ps from the mean
+     - -40.7 (``staging[5].word[3]``)
+   * - ``top-cts-11``
+     - as ``top-cts-10``, each port's gates behind one root buffer
+     - 89.3 (at the gates, behind the root's H-tree)
+     - 665.6 to 764.6, 35 over
+     - -29.7 (``u_bank_8`` write data)
+   * - ``top-cts-12``
+     - as ``top-cts-10``, balance in three passes
+     - not read
+     - 697.1, 725.3, 750.0 to 778.0, then 752.5 to 799.8 after the third pass
+     - stopped in repair
+   * - ``top-cts-13``
+     - as ``top-cts-10``, balance in two passes
+     - 36.1
+     - 750.3 to 778.3, mean 765.4, none over
+     - -1.2 (a feeder slot register)
+
+Copies alone shorten the leaves but scatter the copies over the register tree, whose arrivals
+spread over 54 ps, so the ports spread wider (``top-cts-10``). A root buffer for each port moves
+the same fault one level up: its net has 96 sinks, again below the builder's 200, and its H-tree
+left the gates at up to 89 ps of slew (``top-cts-11``, dropped). Balancing the copies by their
+attach point brings the port registers within 28 ps. Probes of the balance on the database of run
+``top-cts-10`` showed why the distance cost is there: without it the first pass landed the moved
+gates 16 ps late on average (mean 755.0 to 771.2 ps), and with register leaves alone as targets
+only 20 of 147 units found a leaf, since the builder hangs gates well above the leaves.
+
+The tree stage now ends with the port registers inside 28 ps and hold at -1.2 ps. Elsewhere the
+tree is as before: the free tree spreads over 54.6 ps, the feeder slot gates (258 registers each,
+which the builder clusters itself) up to 72.9 ps. The latest register of the top moved from 786.1
+to 823.5 ps at SS, since the balanced port registers now sit at 765 ps, later than the free tree's
+mean; the insertion target stays open (pending row clock_skew).
+
+Slew after the detailed route
+-----------------------------
+
+The 346 pins over the slew limit in sign-off of run ``top-route-7`` were read again on that run's
+global route (``5_1_grt.odb``, the global route's parasitics). There they had 210 to 292 ps, and
+sign-off's extraction gave them 1.13 to 1.77 times as much (median 1.46). Most are flip-flop
+outputs (SDFHx1) and their repair buffers across the SRAM field. The route stage's repair margin is
+raised from 20% to 40% for the next route (``TOP_ROUTE_SLEW_MARGIN``).
+
+Route stage (run ``top-grt-12``)
+--------------------------------
+
+The tree of run ``top-cts-13`` went into the route stage with the 40% margin at 3 threads. Its
+figures are added here when it ends; it is not detailed-routed yet.
+
+Not checked
+-----------
+
+- The clock slew at TT and the port skew are measured only by sign-off, on a routed top; the figures
+  above are the flow's estimates at SS on placement parasitics.
+- Equivalence and the gate-level runs have not seen a netlist with the copied gates. Sign-off proves
+  clock gates as enables, and each copy has its original's enable and test enable.
