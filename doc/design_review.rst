@@ -200,10 +200,13 @@ cover it, or has run and still misses, and then gives the run and its figure.
        (``at_mean_arrival`` in the constraints, as sign-off defines them), so the insertion delay
        cancels. What remains is the skew of the port registers to that mean, which sign-off's clock
        check bounds.
-     - open: ``signoff`` slack and clocks on the routed top of run ``top-route-6``. ``key_ready``
-       meets its budget (output setup +74.6 ps at SS), but the port skew at the key port's staging
-       registers is 109.5 ps at SS against 46.9 ps (40 of 1,227 port registers, 110.5 ps at FF), and
-       the key inputs miss setup by up to 68.3 ps at SS and hold by up to 119.4 ps at FF
+     - open: ``signoff`` slack and clocks on the routed top of run ``top-route-7``. The port skew is
+       51.5 ps at SS against 46.9 ps (53 of 1,227 port registers, worst
+       ``u_ciphertext_port/queue_0[14]``) and within the limit at TT and FF (109.5 ps at SS in run
+       ``top-route-6``), and the key inputs miss hold at the staging registers by up to 4.5 ps at SS
+       and 38.3 ps at FF. The tree stage now copies the staging entries' gates and balances the port
+       registers to their mean (``runs/2026-12-28-key-port-tree.rst``): within 28 ps at SS on the
+       placement parasitics of run ``top-cts-13``, not yet routed
    * - V4
      - A table load at full rate brings two table words a cycle, but each twiddle macro writes one a
        cycle, and nothing seems to hold the other 128 words.
@@ -416,9 +419,8 @@ cover it, or has run and still misses, and then gives the run and its figure.
        so a tree that brought the tiles within 595 ps would pass the check with the top's latest
        register 236 ps over.
      - moderate (check)
-     - Not made yet. The check must judge the insertion on every register that ``clk`` reaches, the
-       top's as well as the tiles', and keep its skew limit across the tiles.
-     - open: the clock-tree check (``flow/checks/clock_tree_check.tcl``) on run ``top-route-6``
-       prints the top's registers (570.4 to 831.4 ps at SS) but fails on the tiles' insertion alone
-       (650.5 ps against 595 ps); the README's targets table reports both. Covered once the check
-       also fails on the top's latest register of that layout
+     - The check judges the insertion on every register that ``clk`` reaches, the top's as well as
+       the tiles', and keeps its skew limit across the tiles.
+     - clock-tree check (``flow/checks/clock_tree_check.tcl``) on the routed top of run
+       ``top-route-7``: it fails at SS on the unit's latest clock pin (``u_bank_12`` at 751.2 ps)
+       while the tiles' latest register is at 648.5 ps, and passes at FF (521.8 ps)

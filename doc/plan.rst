@@ -932,8 +932,8 @@ Power
 -----
 
 Sign-off times power at TT with the activity of the bench's workload run (six steps, 13,852 ns). On the
-routed top of run ``top-route-6`` it gives 486.3 mW. The SRAMs have a typical view only, so every
-figure that includes them is an estimate.
+routed top of run ``top-route-7`` (sign-off run ``top-signoff-8``) it gives 486.6 mW. The SRAMs have a
+typical view only, so every figure that includes them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -941,24 +941,27 @@ figure that includes them is an estimate.
    * - Share
      - Power (mW)
      - Source
-   * - top logic (standard cells outside the tiles)
-     - 50.5
-     - sign-off's instance table of run ``top-route-6``
-   * - 20 SRAMs of 256x128
+   * - top logic (standard cells outside the tiles: clock 13.9, registers 10.8, logic 26.2)
+     - 50.8
+     - sign-off's instance table and figures
+   * - 20 SRAMs of 256x128, by their typical view
      - 62.0
-     - same, typical view
-   * - 12 SRAMs of 256x64 and one of 256x34
+     - same
+   * - 12 SRAMs of 256x64 and one of 256x34, by their typical view
      - 39.7
-     - same, typical view
-   * - eight tiles, as sign-off's macro models give them
-     - 334.2
-     - the rest of the 435.9 mW that sign-off counts for macros
-   * - one tile in its own sign-off
-     - 20.27
-     - run ``tile-feed``, the tile's own bench activity
+     - same
+   * - the SRAM allowance of the specification, 6 mW for each 256x128 and 4 mW for each smaller one
+     - 172.0
+     - added by sign-off to each SRAM instance (``power.macro_mw``)
+   * - eight tiles at 20.27 mW each
+     - 162.2
+     - each tile counts with its own sign-off run (``tile-feed``, the tile's own bench activity)
 
-The tiles' share at the top, 41.8 mW each, is about twice the tile's own figure. The two runs use
-different activity and different models of the tile, and the difference has not been traced.
+Sign-off adds the allowance to what the SRAMs' views give, so each SRAM counts about 9 mW (256x128)
+or 7 mW (smaller) in the total and in the drop analysis, against the specification's 6 and 4 mW. The
+drop figures below are therefore on the safe side. The rows add up to sign-off's 486.6 mW within rounding; the
+earlier reading of 334.2 mW as the tiles' share (run ``top-route-6``) took the allowance for part of
+the tiles.
 
 The static drop is 0.32% on VDD and 0.34% on VSS in the tile (runs ``tile-feed`` and ``tile-feed-2``)
 against its 0.5% share, and 2.34% on both rails at the top (run ``top-route-7``; 3.48% and 3.30% in run
