@@ -115,10 +115,41 @@ sign-off's extraction gave them 1.13 to 1.77 times as much (median 1.46). Most a
 outputs (SDFHx1) and their repair buffers across the SRAM field. The route stage's repair margin is
 raised from 20% to 40% for the next route (``TOP_ROUTE_SLEW_MARGIN``).
 
+Tiles' clock-to-output arcs
+---------------------------
+
+Flat timing of run ``top-route-7`` missed hold at FF by 7.5 ps on 23 endpoints, from
+``u_tile_north_0``'s westbound data registers into the feeder's north return registers, which
+sign-off passed through the tile's views. Its worst path, read again with loads and slews
+(``flow/checks/flat_design.tcl`` on sign-off's netlists and extraction)::
+
+      Cap    Slew   Delay    Time   Description
+                   384.86  384.86   clock network delay (propagated)
+     9.97   64.13   50.28  435.14 ^ u_tile_north_0/u_row_bus.westbound[0].data[134]$_DFF_P_/QN
+     0.77   15.37   10.61  452.49 v u_tile_north_0/_35472_/Y (INVx1_ASAP7_75t_R)
+     1.32    6.52   13.02  465.62 v u_tile_north_0/output2490/Y (BUFx2_ASAP7_75t_L)
+     1.27   19.28   45.17  511.07 v hold38282/Y (HB4xp67_ASAP7_75t_R)
+                   514.37  514.37   clock network delay (propagated)
+                    -9.00  513.36   clock reconvergence pessimism
+                            -7.55   slack (VIOLATED)
+
+The tile alone (its netlist and extraction at FF, an ideal edge at its clock pin, 1.44 fF on the
+output) gives the same register 159.0 ps of clock latency and ``ret_out[276]`` 250.0 ps with the
+early derate, 263.2 ps without it and 285.0 ps late, with 22.3 ps in the output buffer. Flat
+timing thus has about 384.9 - 159.0 = 225.9 ps at the tile's pin and 239.8 ps from there to the
+output, where the fast view's arc is 260.1 ps at its smallest load, 247.1 ps after the top's early
+derate: about 7 ps late, which is the miss. The route stage's and the tree stage's repairs now time
+the tiles' cell arcs at an early derate of 0.92 (239.8 / 260.1) in place of 0.95. Only hold paths
+that start in a tile are affected. Sign-off keeps the committed constraints, so the views stay that
+much optimistic there, and flat timing remains the check of those paths. Run ``top-grt-12`` took
+the derate into its route-stage repair, which had not started; its tree stage (run ``top-cts-13``)
+ran without it. Why the view's arc is later than the tile's own earliest arrival is not traced.
+
 Route stage (run ``top-grt-12``)
 --------------------------------
 
-The tree of run ``top-cts-13`` went into the route stage with the 40% margin at 3 threads. Its
+The tree of run ``top-cts-13`` went into the route stage with the 40% margin and the tiles' arc
+derate at 3 threads. Its
 figures are added here when it ends; it is not detailed-routed yet.
 
 Not checked

@@ -108,6 +108,11 @@ if {[info exists ::env(CLOCK_PORT_BALANCE)]} {
 # read again before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(BRU_SDC_FILE)
+# The tiles' clock-to-output arcs, as in top_route_repair.tcl.
+set tiles [get_cells -quiet -filter "ref_name == bru_tile"]
+if {[llength $tiles]} {
+  set_timing_derate -early 0.92 -cell_delay $tiles
+}
 estimate_parasitics -placement
 
 # TIMING REPAIR

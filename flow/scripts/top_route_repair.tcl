@@ -11,6 +11,18 @@
 # endpoint (a feeder slot register whose clock leaf hangs 120 um off its branch) stayed at -125.7 ps for 650
 # iterations, and the run was stopped. Each pass here has a bound of moves, so that the stage ends.
 set_wire_rc -clock -layer M5
+
+# TILE ARCS
+# The tiles' fast view gives ret_out[276] 260.1 ps from the clock pin, where flat timing of run top-route-7 finds
+# about 239.8 ps (its output buffer takes 13.0 ps at its real 1.32 fF), so with the top's early derate of 0.95 the
+# view lands 7 ps late, and flat timing missed hold by 7.5 ps on that path. Repair here times the tiles' arcs at an
+# early derate of 0.92; sign-off keeps the committed constraints, and flat timing checks these paths.
+set tiles [get_cells -filter "ref_name == bru_tile"]
+if {[llength $tiles] != 8} {
+  utl::error FLW 966 "[llength $tiles] tile instances found for the tile arcs' derate, not 8"
+}
+set_timing_derate -early 0.92 -cell_delay $tiles
+
 estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 sta::redirect_file_begin $::env(REPORTS_DIR)/5_1_grt_electrical_before.rpt

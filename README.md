@@ -46,6 +46,16 @@ halo at 0.5 um, which bring the farthest rail point from a stack from 24.4 to 5.
 route (run `top-grt-11`) it has no overflow, setup -19.7 ps and hold -71.0 ps, the hold misses
 again at the key port's staging, and it has not been detailed-routed.
 
+The key port's misses come from the tree builder, which clusters a clock net's registers only above
+200 of them, so each staging entry's 124 registers hung on leaves of 3 to 21 registers (153 ps of
+slew on one). The tree stage now copies each such gate for every 16 registers and moves the gates and
+registers of the `clk` port paths to tree nets that bring them within 8 ps of their mean
+(`runs/2026-12-28-key-port-tree.rst`). On the placement of run `top-place-7` (run `top-cts-13`,
+commit f634501) the port registers land within 28 ps at SS, the staging leaves' worst slew is 36.1 ps
+(120.6 ps before) and hold after the tree stage's repair is -1.2 ps (-42.8 ps before), all on
+placement parasitics. Its route stage (run `top-grt-12`, with a slew margin of 40% from sign-off's
+ratio of 1.46 to the global route's figures) is running; it has not been detailed-routed.
+
 Flat timing across both levels (the project's own check) passes at SS in both modes (setup +17.0 ps,
 hold +44.3 ps at the boundary) and misses hold at FF by 7.5 ps on 23 endpoints out of
 `u_tile_north_0` into the feeder's north return registers, which the top's own timing through the
