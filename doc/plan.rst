@@ -971,8 +971,8 @@ Known risks
 -----------
 
 Three hazards of this floorplan are followed on each routed top. The figures below come from the
-routed top of run ``top-route-6`` (changed RTL, corrected tile views) and, where it has not been
-measured, from run ``top-route-5`` or the next top's global route (run ``top-grt-6``).
+routed top of run ``top-route-7`` and, where it has not been measured, from earlier runs, which are
+named.
 
 Hold against setup on the row links
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -982,10 +982,10 @@ that are balanced apart from each other, the tile's own tree behind its clock pi
 neighbour's tree or the top's tree on the other. A difference in arrival moves slack between setup and
 hold on a whole bundle, and hold buffers that make up for it take the setup margin of the same paths.
 
-The table gives the flat timing of run ``top-route-6`` in mode func, south row first in each cell.
-Mode shift has the same hold slacks. The clock difference is the capture side's mean register
-arrival less the launch side's, from the clock-tree check of the same run. For the top, the mean is
-taken over all 12,074 of its clock pins.
+The table gives the flat timing of run ``top-route-7`` in mode func (``flow/checks/flat_timing.tcl``
+on sign-off's netlists and extraction), south row first in each cell. The clock difference is the
+capture side's mean register arrival less the launch side's, from the clock-tree check of the same
+run. For the top, the mean is taken over all 12,074 of its clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -998,31 +998,31 @@ taken over all 12,074 of its clock pins.
      - Clock SS (ps)
      - Clock FF (ps)
    * - top to tile 0
-     - 26.2 / -78.0
-     - 54.9 / 93.3
-     - 314.7 / 224.2
-     - 17.9 / 52.1
-     - -25.5 / -26.2
-     - -25.3 / -26.0
+     - 59.2 / 38.9
+     - 44.3 / 82.0
+     - 338.6 / 364.4
+     - 13.9 / 49.9
+     - -25.2 / -25.9
+     - -20.4 / -21.1
    * - tile 0 to tile 1
      - 418.0 / 419.0
      - 58.6 / 58.1
      - 635.9 / 637.1
      - 19.4 / 18.8
-     - -0.6 / 0.1
+     - -0.6 / 0.2
      - -0.9 / -0.1
    * - tile 1 to tile 2
      - 408.7 / 408.7
      - 55.7 / 56.3
-     - 631.3 / 630.8
+     - 631.2 / 630.8
      - 16.4 / 17.1
      - -3.8 / -4.0
      - -1.9 / -2.1
    * - tile 2 to tile 3
-     - 417.4 / 418.3
+     - 417.1 / 418.3
      - 59.7 / 59.5
      - 635.8 / 636.4
-     - 21.4 / 19.8
+     - 21.4 / 19.7
      - -0.9 / -0.8
      - -0.9 / -0.8
    * - tile 3 to itself, through the east strip
@@ -1033,16 +1033,16 @@ taken over all 12,074 of its clock pins.
      - 0.0 / 0.0
      - 0.0 / 0.0
    * - tile 3 to tile 2
-     - 313.9 / 315.8
-     - 71.3 / 69.9
-     - 598.8 / 599.8
-     - 24.7 / 23.8
+     - 315.3 / 315.9
+     - 70.7 / 69.9
+     - 599.4 / 599.8
+     - 24.4 / 23.8
      - 0.9 / 0.8
      - 0.9 / 0.8
    * - tile 2 to tile 1
-     - 312.0 / 312.9
+     - 311.2 / 312.9
      - 59.8 / 59.8
-     - 596.2 / 596.9
+     - 595.7 / 596.9
      - 18.2 / 18.0
      - 3.8 / 4.0
      - 1.9 / 2.1
@@ -1051,28 +1051,28 @@ taken over all 12,074 of its clock pins.
      - 69.2 / 69.8
      - 598.9 / 598.6
      - 23.3 / 24.0
-     - 0.6 / -0.1
+     - 0.6 / -0.2
      - 0.9 / 0.1
    * - tile 0 to top
-     - 35.5 / 31.5
-     - 34.5 / -45.1
-     - 220.7 / 193.4
-     - -5.1 / -88.8
-     - 25.5 / 26.2
-     - 25.3 / 26.0
+     - 33.3 / 17.0
+     - 57.1 / 50.2
+     - 217.1 / 190.5
+     - 8.3 / -7.5
+     - 25.2 / 25.9
+     - 20.4 / 21.1
 
 * Along a row the tiles' mean arrivals agree within 5 ps at both corners. Every tile-to-tile link
-  keeps at least 312 ps of setup at SS and 16.4 ps of hold at FF, so the risk does not show there.
-* With the corrected views the top's registers come 25 to 31 ps after the tiles' on average at both
-  corners,
-  against 105 ps (SS) and 85 ps (FF) in run ``top-route-5``. The conflict moved to the north row:
-  setup into ``u_tile_north_0`` misses by 78.0 ps at SS on 4 endpoints, through a hold cell inside the
-  tile, and hold out of it misses by 45.1 ps at SS and 88.8 ps at FF (271 endpoints). The south
-  entry misses hold at FF by 5.1 ps on 14 endpoints.
-* In run ``top-route-5`` the hold repair had put 323 HB4 cells on the return outputs of
-  ``u_tile_south_0`` and 919 on those of ``u_tile_north_0``, timed with views whose register clocks
-  came late (design review D10). The global route of the next top (run ``top-grt-6``) has none on the
-  south tile and 69 on the north one.
+  keeps at least 311 ps of setup at SS and 16.4 ps of hold at FF, so the risk does not show there.
+* The top's registers come 20 to 26 ps after the tiles' on average. Setup into and out of the row
+  entries is the tight side at SS (17.0 ps out of ``u_tile_north_0``), and hold out of
+  ``u_tile_north_0`` misses by 7.5 ps at FF on 23 endpoints, into the feeder's north return
+  registers, whose clock lands 130 ps after the launching tile register's. The tile's fast view puts
+  that arc about 7 ps later than flat timing does, so the top's own timing passes it; the route
+  stage now repairs with the tiles' arcs derated for it (``runs/2026-12-28-key-port-tree.rst``).
+* In run ``top-route-6`` setup into ``u_tile_north_0`` missed by 78.0 ps at SS and hold out of it by
+  88.8 ps at FF (271 endpoints), and in run ``top-route-5`` the hold repair had put 919 HB4 cells
+  on the return outputs of ``u_tile_north_0``, timed with views whose register clocks came late
+  (design review D10).
 
 
 Read data converging on the first tiles
@@ -1110,17 +1110,14 @@ and only M6 crosses a macro.
   the twiddle read data (``table_rdata``) and nets of the feeder's north return and row tracker.
 * Both routes end with no overflow, at 30.4% and 30.7% of M6 and 28.1% and 29.4% of all layers. The
   detailed route of run ``top-route-5`` ended with no violation.
-* In the flat timing of run ``top-route-5`` the worst setup into ``u_tile_south_0`` is -23.3 ps at SS
-  on 4 endpoints, from the feeder's ``u_feeder/tiles[0].u_path/slot_inverted[114]`` to the tile's
-  ``u_row_bus.forward[0].data[113]``. The slot register is clocked at 749.9 ps and the tile's register
-  at 575.2 ps. Of the 752.8 ps data path, 410.4 ps is the step through the wire into the tile and its
-  input hold buffer (``hold10523``). With the two clocks level the path would have about 150 ps to
-  spare, so the miss comes from the clock difference of the links above.
-* Into ``u_tile_north_0`` setup misses by 20.9 ps on 2 endpoints. The flat-timing log does not name
-  that path, and the sign-off of run ``top-route-6`` will give it. Hold into both first tiles, and
-  setup into them at FF, pass by 70 ps or more.
-
-.. note:: Pending: the flat-timing figures into the first tiles are to be replaced by ``top-route-6``'s.
+* The routed top of run ``top-route-7`` comes from a route stage that ends with a whole global
+  route (run ``top-grt-9``), which left no overflow, with M5 at 36.1% of its capacity; the next top's
+  (run ``top-grt-11``) has none either, at 38.2%. The detailed route of run ``top-route-7`` ended
+  with no violation.
+* In its flat timing the paths into the first tiles pass: setup +59.2 ps into ``u_tile_south_0`` and
+  +38.9 ps into ``u_tile_north_0`` at SS, hold +44.3 and +82.0 ps at SS and +13.9 and +49.9 ps at FF.
+  In run ``top-route-5`` setup into ``u_tile_south_0`` had missed by 23.3 ps, with the feeder's slot
+  register clocked 175 ps after the tile's.
 
 .. figure:: ../runs/trona_bru_congestion.png
 
