@@ -8,7 +8,7 @@ the interface note (Trona-BRU interface), and the floorplan, clocks and scan in 
 plan). These notes give what the parent needs to place, feed, clock and test the unit.
 
 The tile is signed off. The top is not, and the views of it that exist today come from the routed
-top of run ``top-route-6``, whose sign-off fails (section Status).
+top of run ``top-route-7``, whose sign-off fails (section Status).
 
 Hand-off views
 --------------
@@ -107,9 +107,9 @@ Liberty corners to the netlist's ports (names, directions, bus widths). It also 
 Liberty clock-to-output and setup figure at SS with flat timing of the routed level, within 10 ps
 and 1 ps. On the tile, 2,740 clock-to-output and 2,986 setup arcs agree. The worst is
 ``fwd_out[274]``, whose view is 6.7 ps early, because OpenSTA's model moves the outside load onto
-the driving cell and so leaves out the resistance of the routed wire to the pin. On the routed top
-of run ``top-route-6``, with its views written as above, 216 clock-to-output and 508 setup arcs
-agree within 0.1 ps. The views written from the tiles' views had missed on 45 arcs.
+the driving cell and so leaves out the resistance of the routed wire to the pin. On the routed tops
+of runs ``top-route-6`` and ``top-route-7``, with their views written as above, 216 clock-to-output
+and 508 setup arcs agree within 0.1 ps. The views written from the tiles' views had missed on 45 arcs.
 
 Outline, pins and layers
 ------------------------
@@ -464,12 +464,13 @@ Status
 
 * The tile passes its whole sign-off (SIGNOFF PASS, runs ``tile-feed`` and ``tile-feed-2``) and its
   views check.
-* The top's views come from the routed top of run ``top-route-6``, whose sign-off fails on setup,
-  hold, slew, clock skew at the key port and static drop, so they describe a block that is not
-  signed off. Its LEF, GDS, netlist, per-corner parasitics and per-mode constraints were written by the
-  flow's view steps, and its Liberty views again with ``write_flat_view.tcl``. The views check
-  passes on them at SS (216 clock-to-output and 508 setup arcs within 0.1 ps). Since the
-  clock-to-output tables are set from flat timing at the constraints' 10 fF, the check confirms
-  them at that load only, and no check compares their slope away from it.
+* The top's views come from the routed top of run ``top-route-7`` (run ``top-views-7``), whose
+  sign-off fails on setup, hold at the key port's staging, slew and the key and ciphertext ports'
+  clocks, so they describe a block that is not signed off. Its LEF, GDS, netlist, per-corner
+  parasitics and per-mode constraints were written by the flow's view steps, and its Liberty views
+  with ``write_flat_view.tcl``. The views check passes on them at SS (216 clock-to-output and 508
+  setup arcs within 0.1 ps). Since the clock-to-output tables are set from flat timing at the
+  constraints' 10 fF, the check confirms them at that load only, and no check compares their slope
+  away from it.
 * The kit has one set of interconnect figures, so the three parasitics files of a level are the
   same extraction.
