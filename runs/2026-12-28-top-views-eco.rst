@@ -23,7 +23,12 @@ same layout, passes::
     clock-to-output arcs (to 10 ps) and 508 setup arcs (to 1 ps) against flat timing at SS, 2 arcs
     across a crossing bound not compared
 
-These views describe a top that is not signed off.
+These views describe a top that is not signed off. The scan shift simulation
+(``tb/scan/scan_bench.py`` with Verilator, on sign-off's netlists of the same layout) passes as
+well::
+
+    chain scan_in[0]: 7552 flops, data through
+    SCAN PASS: 8 chains, longest 7552 flops
 
 ECO round (run ``top-eco-4``)
 -----------------------------

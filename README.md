@@ -87,8 +87,8 @@ The figures below come from commits 4ff8c3a (coverage and top synthesis of the f
 RTL's bench, coverage, mutants and placement), and, for the routed top of run `top-route-7`, e716e43:
 its flow from the tree stage on (the placement is that of run `top-place-6`, flow of 7042666), its
 sign-off (run `top-signoff-8`) and its own checks, and from the runs named in `runs/`. The top's
-hand-off views and the views check's figures on them are still those of run `top-route-6` (commits
-c5fd290 and 82bdbc5): the views have not been written again from `top-route-7`. The grid of
+hand-off views are written from `top-route-7` (run `top-views-7`, scripts of e716e43), and the views
+check passes on them (216 clock-to-output and 508 setup arcs at SS). The grid of
 commit aa3bd4c (M5 straps every 5.4 um) has not built a routed top yet.
 
 ## Targets
@@ -181,17 +181,16 @@ a check of each level's hand-off views (LEF and Liberty pins against the netlist
 clock-to-output and setup figures against flat timing at SS). Each was seen to fail on a bad input.
 On the routed tile the cell mix, the scan shift simulation (eight segments, the longest 746 flops)
 and the views check (2,740 clock-to-output arcs within 6.7 ps, 2,986 setup arcs within 0.1 ps) pass.
-On the routed top (run `top-route-6`) the link pins, the cell mix and the scan shift simulation
-(eight chains through both levels, the longest 7,552 flops) pass. Flat timing misses on the boundary
-between the first tiles and the top (setup -78.0 ps at SS into `u_tile_north_0` on 4 endpoints, hold
--45.1 ps at SS and -88.8 ps at FF out of the first tiles), and the clock check passes skew (57.6 ps)
-but misses insertion, which it judges on every register of the unit (831.4 ps at SS and 614.7 ps at
-FF on a register of the feeder's slot trees). The views check passes on both levels. On the top it
-passes since its Liberty views are written from flat timing with the tiles' netlists (216
-clock-to-output and 508 setup arcs within 0.1 ps; 45 arcs missed when the views were written from the
-tiles' views). Its clock-to-output tables are set from flat timing at the constraints' 10 fF, so the
-check confirms them at that load only. No SDC limits clock-path slew, so no clock-slew script is
-needed.
+On the routed top of run `top-route-7` the link pins, the cell mix (hold buffers 6.59%, SLVT 24.5%),
+the scan shift simulation (eight chains through both levels, the longest 7,552 flops, on sign-off's
+netlists) and the views check (216 clock-to-output and 508 setup arcs within 0.1 ps, views of run
+`top-views-7`) pass. Flat timing passes at SS in both modes and
+misses hold at FF by 7.5 ps on 23 endpoints out of `u_tile_north_0`, and the clock check passes skew
+(57.6 ps) but misses insertion, which it judges on every register of the unit (751.2 ps at SS on
+`u_bank_12`'s clock). The top's Liberty views are written from flat timing with the tiles' netlists;
+written from the tiles' views they had missed on 45 arcs. Their clock-to-output tables are set from
+flat timing at the constraints' 10 fF, so the check confirms them at that load only. No SDC limits
+clock-path slew, so no clock-slew script is needed.
 
 ## Documents
 
