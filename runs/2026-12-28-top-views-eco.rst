@@ -33,4 +33,49 @@ well::
 ECO round (run ``top-eco-4``)
 -----------------------------
 
-This section is completed when the round ends.
+The round (``flow/scripts/top_eco.tcl``, the ``top-eco`` target's steps at 8 threads) reads
+sign-off's extraction of the routed top (``signoff run --only parasitics``, 12 minutes) and adds
+three steps to the earlier clock and port-leaf repairs:
+
+- repair of slew and capacitance at a 10% margin;
+- a delay cell of its own in front of each register that misses hold on a net shared with registers
+  that need none, where its setup slack is at least 60 ps (the key port's staging), then hold repair
+  at a 5 ps margin;
+- legalization with every unchanged cell locked, and for each net whose pins changed, moved or
+  changed cell, its wires and guides removed and a guide over the box of its pins on M1 to M7.
+
+The figures are OpenSTA's at each step, with sign-off's extraction on the nets that the round has
+not touched; the changed nets are timed without parasitics (EST-0027), so the figures after the
+repairs are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold (ps)
+     - Pins over the slew limit
+   * - before (same as sign-off run ``top-signoff-8``)
+     - -79.8, total -4,972.8
+     - -51.9
+     - 346
+   * - clock leaves (9 late port leaves lifted, 33 leaves split) and slew repair (377 buffers in 481
+       nets, 164 cells resized)
+     - -126.0, total -7,400.3
+     - -73.5
+     - 15
+   * - hold: 320 delay cells on shared nets, then 444 hold buffers
+     - -126.0, total -8,428.1
+     - +3.1
+     - 15
+
+Slew and hold come nearly clean, but setup loses 46 ps in the first step, which is not traced: the
+clock changes and the repair's unextracted nets were not told apart.
+
+The round stopped in the detailed router. With 2,528 nets to route again, its first pass had not
+reached 10% of the die after 10 minutes and held 37.0 GB at 8 threads, while the route stage of run
+``top-grt-12`` ran beside it, so the round was stopped 24 minutes in to keep that run alive. The
+whole-die detailed route of run ``top-route-7`` had reached 10% after 8 minutes at 12 threads with
+26.5 GB. The router visits the whole die in every pass even when few nets changed, and the guides
+over whole pin boxes on seven layers widen its search, so an ECO round on the top does not fit in
+about an hour this way. Not run: the final report, GDS and sign-off of the round.

@@ -55,6 +55,8 @@ foreach {corner name} {slow SS fast FF} {
 }
 report_round before
 
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 set before [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -231,19 +233,98 @@ foreach net $clock_nets {
 }
 utl::info FLW 984 "[llength $clock_nets] clock nets with a pin over $clock_limit ps at SS, $split clock buffers added"
 
+# SIGNAL SLEW AND HOLD
+# The pins that sign-off finds over the slew limit get buffers or larger drivers at a margin of 10%. A hold miss at a
+# register whose net it shares with registers that need no delay (the key port's staging, where one buffer feeds all
+# eight entries) gets a delay cell of its own in front of its pin, when its setup slack allows it; hold repair then
+# sizes what is left. Unchanged nets keep sign-off's extraction, and the resizer estimates the ones it changes.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+report_round slew
+
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set hold_master [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
+# Path ends last only until the netlist changes, so the endpoints are chosen before any cell goes in.
+set hold_pins {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+  lappend hold_pins [get_property $path endpoint]
+}
+set shared_pins {}
+foreach pin $hold_pins {
+  if {[catch { get_cells -of_objects $pin } cell] || $cell eq ""} continue
+  set net [get_nets -of_objects $pin]
+  if {[llength [get_pins -of_objects $net -filter "direction == input"]] < 2} continue
+  set setup_path [find_timing_paths -to $pin -path_delay max]
+  if {$setup_path eq "" || [get_property $setup_path slack] < 60.0} continue
+  lappend shared_pins [sta::sta_to_db_pin $pin]
+}
+set split_loads 0
+foreach iterm $shared_pins {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  lassign [iterm_center $iterm] x y
+  insert_buffer -buffer_cell $hold_master -load_pins $pin -location [list [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}]] -buffer_name eco_hold_$split_loads -net_name eco_hold_${split_loads}_net
+  incr split_loads
+}
+utl::info FLW 988 "$split_loads hold endpoints on shared nets given a delay cell of their own"
+repair_timing -hold -hold_margin 5 -max_iterations 2000 -verbose
+set_dont_use $::env(DONT_USE_CELLS)
+report_round hold
+
+# PLACEMENT
+# Only new and resized cells move. Every other cell is locked while they are legalized, since a moved cell leaves
+# its wires behind (run top-eco-4 moved cells up to 37 um, and the router found a clock buffer's pin outside its
+# guides).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # ROUTE AND FILL
-# Every net whose pins changed or moved loses its wires and keeps its guides. The router keeps no state between
-# sessions, so it visits every pin and every region again, but it rips up only what the round changed.
+# Every net whose pins changed, moved or changed cell loses its wires and its guides, and takes a guide over the box
+# of its pins on every routing layer, since no global route runs here. The router keeps no state between sessions,
+# so it visits every pin and every region again, but it rips up only what the round changed.
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed_cells $name 1
+  }
+}
+set tech [[ord::get_db] getTech]
+set layers [lmap name {M1 M2 M3 M4 M5 M6 M7} { $tech findLayer $name }]
+set die [$block getDieArea]
+set margin [expr {2 * $dbu}]
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  set same [expr {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]}]
+  if {$same} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} { set same 0; break }
+    }
+  }
+  if {$same} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  set boxes [lmap iterm [$net getITerms] { $iterm getBBox }]
+  foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+  if {[llength $boxes] < 2} continue
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  set box [odb::new_Rect [expr {max($x0 - $margin, [$die xMin])}] [expr {max($y0 - $margin, [$die yMin])}] \
+    [expr {min($x1 + $margin, [$die xMax])}] [expr {min($y1 + $margin, [$die yMax])}]]
+  foreach layer $layers { odb::dbGuide_create $net $layer $layer $box 0 }
   incr rerouted
 }
 utl::info FLW 985 "$rerouted nets to route again"
