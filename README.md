@@ -64,9 +64,11 @@ and insertion at FF (521.8 ps), and misses insertion at SS: 751.2 ps on `u_bank_
 the tiles' latest register at 648.5 ps (831.4 ps in run `top-route-6`).
 
 An ECO round on the routed top (`make top-eco`) routes only with the detailed router, since an
-incremental global route from a written database took hours. Its first run (`top-eco-3`) stopped in
-that router after 85 minutes, so a top ECO round does not yet meet the aim of about an hour, and none
-has run on `top-route-7`. The reset inputs' bound (design review D11) is fixed in the constraints and
+incremental global route from a written database took hours. On `top-route-7` (run `top-eco-4`) its
+repairs on sign-off's extraction left 15 pins over the slew limit (346 before) and hold at +3.1 ps
+by estimate, but setup at -126.0 ps (-79.8 before, not traced), and the router's first pass had not
+reached 10% of the die after 10 minutes at 37 GB, so the round was stopped
+(`runs/2026-12-28-top-views-eco.rst`). A top ECO round does not yet meet the aim of about an hour. The reset inputs' bound (design review D11) is fixed in the constraints and
 passes.
 
 The clock insertion misses 595 ps, which holds for every register. Three kinds of change were tried
