@@ -1163,11 +1163,13 @@ starts at 256.320 um and ends at 557.898 um, 2.102 um clear, and the shift is 19
   apart, and each needs a leaf run of about 10 um. The change of insertion delay has not been
   estimated.
 
-The wire into the first tiles was measured in an OpenROAD session that reads only each run's
-database. For every forward input we sum the Manhattan distances between pin centres along the
-repeater chain back to the flop that launches it, and for every return output along the chain to the
-farthest flop that takes it. The north row's entry is the shifted one, and the south row's serves as
-the comparison.
+The wire into the first tiles is measured on each run's database by ``flow/scripts/entry_wires.tcl``.
+For every forward input it sums the Manhattan distances between pin centres along the repeater chain
+back to the flop that launches it, and for every return output along the chain to the farthest flop
+that takes it. The north row's entry is the shifted one, and the south row's serves as the
+comparison. The rows of run ``top-route-5`` come from an earlier session with the same method; the
+script gives run ``top-grt-6``'s figures again on the routed top of run ``top-route-6``, within
+0.4 um on the medians.
 
 .. list-table::
    :header-rows: 1
@@ -1184,25 +1186,31 @@ the comparison.
      - north
      - 100.1 / 99.8 / 261.9
      - 12.7 / 53.4
-   * - ``top-grt-6``
+   * - ``top-route-6``
      - south
-     - 111.4 / 81.5 / 333.2
+     - 111.4 / 81.8 / 333.2
      - 16.3 / 86.7
-   * - ``top-grt-6``
+   * - ``top-route-6``
      - north
-     - 101.6 / 109.6 / 243.9
+     - 101.6 / 110.0 / 243.9
      - 12.7 / 51.4
+   * - ``top-route-7``
+     - south
+     - 111.3 / 81.8 / 333.2
+     - 16.3 / 86.7
+   * - ``top-route-7``
+     - north
+     - 102.0 / 114.5 / 243.9
+     - 12.9 / 51.4
 
 * The north row's forward wires are within 10 um of the south row's on average and 31 and 89 um
-  shorter at the worst, although their median is 28 and 36 um higher. The shift shows no cost in wire
+  shorter at the worst, although their median is 28 to 37 um higher. The shift shows no cost in wire
   length into the north row. What it takes is spine area beside the row.
 * The floorplan check measures no distance at the corner. It fails on any instance that overlaps the
   30 x 30 um box, on a routing layer up to M7 without an obstruction over it, on a missing hard
   placement blockage and on a supply shape below the M8 and M9 mesh inside it. It passes on the
   placements of runs ``top-route-5`` and ``top-grt-6``. The floorplan script stops if the north row
   reaches into the keep-out (FLW-941) or the spine falls under 10 um (FLW-944).
-
-.. note:: Pending: the ``top-route-5`` wire lengths above are to be replaced by run ``top-route-6``'s.
 
 Verification
 ------------
