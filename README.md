@@ -59,17 +59,20 @@ ratio of 1.46 to the global route's figures) is running; it has not been detaile
 Flat timing across both levels (the project's own check) passes at SS in both modes (setup +17.0 ps,
 hold +44.3 ps at the boundary) and misses hold at FF by 7.5 ps on 23 endpoints out of
 `u_tile_north_0` into the feeder's north return registers, which the top's own timing through the
-tile's Liberty view passes (-78.0 ps setup and -88.8 ps hold in run `top-route-6`). The clock-tree check passes skew (57.6 ps at SS)
-and insertion at FF (521.8 ps), and misses insertion at SS: 751.2 ps on `u_bank_12`'s clock, with
-the tiles' latest register at 648.5 ps (831.4 ps in run `top-route-6`).
+tile's Liberty view passes (-78.0 ps setup and -88.8 ps hold in run `top-route-6`). There the tile's
+fast view puts the clock-to-output arc about 7 ps later than flat timing does, so the route stage's
+repair now derates the tiles' arcs early by 0.92 in place of 0.95, in the flow only. The clock-tree
+check passes skew (57.6 ps at SS) and insertion at FF (521.8 ps), and misses insertion at SS:
+751.2 ps on `u_bank_12`'s clock, with the tiles' latest register at 648.5 ps (831.4 ps in run
+`top-route-6`).
 
 An ECO round on the routed top (`make top-eco`) routes only with the detailed router, since an
 incremental global route from a written database took hours. On `top-route-7` (run `top-eco-4`) its
 repairs on sign-off's extraction left 15 pins over the slew limit (346 before) and hold at +3.1 ps
 by estimate, but setup at -126.0 ps (-79.8 before, not traced), and the router's first pass had not
 reached 10% of the die after 10 minutes at 37 GB, so the round was stopped
-(`runs/2026-12-28-top-views-eco.rst`). A top ECO round does not yet meet the aim of about an hour. The reset inputs' bound (design review D11) is fixed in the constraints and
-passes.
+(`runs/2026-12-28-top-views-eco.rst`). A top ECO round does not yet meet the aim of about an hour.
+The reset inputs' bound (design review D11) is fixed in the constraints and passes.
 
 The clock insertion misses 595 ps, which holds for every register. Three kinds of change were tried
 at the tree stage (stronger trunk stages, repeater spacing, a clock entry on the east edge), and none
