@@ -69,8 +69,24 @@ repairs are estimates:
      - +3.1
      - 15
 
-Slew and hold come nearly clean, but setup loses 46 ps in the first step, which is not traced: the
-clock changes and the repair's unextracted nets were not told apart.
+Slew and hold come nearly clean, but setup loses 46 ps in the first step. A probe that stops the
+round after its clock step (the same script up to there) already reads -126.0 ps, so the loss comes
+from the clock changes, not from the slew repair. The worst path::
+
+    420.5 ^ wire34845/Y (BUFx16f_ASAP7_75t_SL)
+    528.2 ^ clkbuf_leaf_6_clk/Y (BUFx24_ASAP7_75t_SL)          107.7 ps, leaf sized up
+    741.8 ^ u_feeder/u_tracker_north/line[92]$_DFF_P_/CLK      launch
+   1311.2 ^ wire34845/Y (BUFx16f_ASAP7_75t_SL)
+   1332.8 ^ eco_clock_split_4/Y (BUFx24_ASAP7_75t_SL)          21.6 ps, the leaf's twin
+   1355.0 ^ u_feeder/tiles[7].u_path/u_slot_gate/u_icg/GCLK    capture gate
+           -126.0   slack (VIOLATED)
+
+The leaf ``clkbuf_leaf_6_clk`` was split because one of its sinks saw more than 55 ps of slew, and its
+far half, which holds the slot gate of ``tiles[7]``, moved to a twin on the same input net. The twin
+clocks that gate 86 ps earlier than the leaf clocks the line register that launches into it. The
+changed nets are timed without extraction here, so the size of the gap is an estimate, but a gate
+moved to a twin leaves its whole tree behind the balance of the tree stage. The split should move
+registers only and leave gates on their leaf; not yet changed.
 
 The round stopped in the detailed router. With 2,528 nets to route again, its first pass had not
 reached 10% of the die after 10 minutes and held 37.0 GB at 8 threads, while the route stage of run
