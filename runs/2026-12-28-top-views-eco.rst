@@ -86,7 +86,7 @@ far half, which holds the slot gate of ``tiles[7]``, moved to a twin on the same
 clocks that gate 86 ps earlier than the leaf clocks the line register that launches into it. The
 changed nets are timed without extraction here, so the size of the gap is an estimate, but a gate
 moved to a twin leaves its whole tree behind the balance of the tree stage. The split should move
-registers only and leave gates on their leaf; not yet changed.
+registers only and leave gates on their leaf, and now does (not rerun).
 
 The round stopped in the detailed router. With 2,528 nets to route again, its first pass had not
 reached 10% of the die after 10 minutes and held 37.0 GB at 8 threads, while the route stage of run
