@@ -85,8 +85,10 @@ The leaf ``clkbuf_leaf_6_clk`` was split because one of its sinks saw more than 
 far half, which holds the slot gate of ``tiles[7]``, moved to a twin on the same input net. The twin
 clocks that gate 86 ps earlier than the leaf clocks the line register that launches into it. The
 changed nets are timed without extraction here, so the size of the gap is an estimate, but a gate
-moved to a twin leaves its whole tree behind the balance of the tree stage. The split should move
-registers only and leave gates on their leaf, and now does (not rerun).
+moved to a twin leaves its whole tree behind the balance of the tree stage. With gates kept on their leaf,
+the same probe reads -93.9 ps, on a path into ``u_bank_10``'s write data whose SRAM clock buffer had
+moved to a twin and now comes 100 ps before the launching register. The split now moves registers
+only; that version has not been run.
 
 The round stopped in the detailed router. With 2,528 nets to route again, its first pass had not
 reached 10% of the die after 10 minutes and held 37.0 GB at 8 threads, while the route stage of run

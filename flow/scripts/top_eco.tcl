@@ -221,11 +221,12 @@ foreach net $clock_nets {
       lappend keyed [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
     }
     set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
-    # Clock gates stay on their leaf. In run top-eco-4 a slot gate moved to the twin was clocked 86 ps before the
-    # register that launches into it, since the gate's whole tree had been balanced behind the leaf.
+    # Only registers move. In run top-eco-4 a slot gate moved to the twin was clocked 86 ps before the register
+    # that launches into it, since the gate's whole tree had been balanced behind the leaf, and an SRAM's clock
+    # buffer moved with it came 100 ps before its write data's register.
     set far {}
     foreach iterm [lrange $sorted [expr {[llength $sorted] / 2}] end] {
-      if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} { lappend far $iterm }
+      if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { lappend far $iterm }
     }
     if {![llength $far]} continue
     clock_buffer $block $leaf_master "eco_clock_split_$split" [[$driver findITerm A] getNet] $far
