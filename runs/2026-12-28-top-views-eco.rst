@@ -88,7 +88,8 @@ changed nets are timed without extraction here, so the size of the gap is an est
 moved to a twin leaves its whole tree behind the balance of the tree stage. With gates kept on their leaf,
 the same probe reads -93.9 ps, on a path into ``u_bank_10``'s write data whose SRAM clock buffer had
 moved to a twin and now comes 100 ps before the launching register. The split now moves registers
-only; that version has not been run.
+only, and the probe then reads -80.7 ps after the clock step (total -5,120.0), against -79.8 ps before
+the round. The whole round has not been run again with it.
 
 The round stopped in the detailed router. With 2,528 nets to route again, its first pass had not
 reached 10% of the die after 10 minutes and held 37.0 GB at 8 threads, while the route stage of run
