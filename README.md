@@ -120,8 +120,8 @@ commit aa3bd4c (M5 straps every 5.4 um) has not built a routed top yet.
 | Channels | at most 10 um | 7.93 um between tiles, 9.91 um between rows | cell-mix check | met |
 | Clock skew and insertion | 100 ps across tiles, 595 ps for every register | skew across all tiles 57.6 ps at SS and 41.5 ps at FF; insertion 751.2 ps at SS (latest `u_bank_12`, the tiles' latest 648.5 ps) and 521.8 ps at FF; tree-stage attempts in `runs/2026-12-27-clock-insertion.rst` and `runs/2026-12-27-clock-spread.rst` | clock-tree check, run `top-route-7` | skew met, insertion open at SS |
 | Flat timing across levels | no violation at SS and FF, both modes | SS passes in both modes (setup +17.0 ps, hold +44.3 ps at the boundary; tile to tile setup +311.2 ps); FF misses hold by 7.5 ps on 23 endpoints out of `u_tile_north_0` into the top, both modes | flat-timing check, run `top-route-7` | open at FF |
-| Scan shift | every chain shifts | tile: 8 segments, longest 746 flops; top: 8 chains, longest 7,420 flops | scan shift simulation, runs `tile-eco-B`, `top-route-5` | met |
-| Top global route | no overflow (design review R8) | none after the extra iterations, also with the new grid | runs `top-grt-3`, `top-grt-5`, `top-grt-6`; `runs/trona_bru_congestion.png` (run `top-grt-6`) | met at global route |
+| Scan shift | every chain shifts | tile: 8 segments, longest 746 flops; top: 8 chains through both levels, longest 7,552 flops | scan shift simulation, runs `tile-eco-B`, `top-route-7` | met |
+| Top global route | no overflow (design review R8) | none after the extra iterations, also with the denser grid (M5 at 38.2% in run `top-grt-11`) and the split clock gates (29.2% of all layers in run `top-grt-12`, before its repair) | runs `top-grt-6`, `top-grt-9`, `top-grt-11`, `top-grt-12`; `runs/trona_bru_congestion.png` (run `top-grt-6`) | met at global route |
 | Static IR drop | 3% a rail (2.5% top, 0.5% tile) | tile 0.32% (VDD) and 0.34% (VSS); top 2.34% on both rails (3.48% and 3.30% in run `top-route-6`), so 2.68% a rail in all | `signoff` ir, runs `tile-feed`, `top-route-7` | met |
 | Top detailed route | no violation, GDS | 0 violations after eight passes (3 h 12 min, 12 threads), GDS merged with the buffered tile | run `top-route-7` | met |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (runs `tile-feed`, `tile-feed-2`); top SIGNOFF FAIL: the whole run on the layout of `top-route-7` (run `top-signoff-8`, commit e716e43) passes 24 groups, DRC, LVS, size and levels among them, leaves slack, clocks and electrical open, and failed ir only on its stale pending row, since removed | `signoff run`, runs `tile-feed`, `top-signoff-8` | open at the top |
