@@ -4,7 +4,7 @@ Trona-BRU design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan and
 worked concrete cases through it (findings R1 to R10). A second set of cases, found by reading the
 plan and the requirements, followed (findings S1 to S4). Findings D1 and D2 came from the first
-synthesis and placement runs, D3 to D6 from the first clock-tree and routing runs, and D7 to D12 from
+synthesis and placement runs, D3 to D6 from the first clock-tree and routing runs, and D7 to D14 from
 the later routing and sign-off runs. The architecture changes that followed (row-split banks,
 decomposer stages, digit-pair windows, the parity rule, explicit slots and the key ring) had a second
 review by a reviewer who had only the requirements and the plan (findings V1 to V10). Findings A1
@@ -397,6 +397,29 @@ cover it, or has run and still misses, and then gives the run and its figure.
        because it moved the register reset behind the same bound as ``rst_n`` (D11).
      - ``signoff`` slack in shift: -576.9 ps on 222 endpoints at SS (run ``top-route-5``), and
        -62.6 ps on the key port's staging, as in func, with the exception (run ``top-merge-1``)
+   * - D13
+     - The tree builder clusters a clock net's registers only above 200 of them. Each key staging
+       entry's gate drives 124 registers interleaved with the other seven entries over about
+       100 x 70 um, so its H-tree hung them on leaves of 3 to 21 registers. On the routed top of run
+       ``top-route-7`` one leaf reached 153 ps of slew, sign-off's clock slew at TT was 150.1 ps
+       against 60 ps on 232 staging pins, and the eight registers that share one key input landed up
+       to 70 ps apart, so hold repair found no delay on the shared net that served all eight.
+     - serious
+     - Before the tree, every gate with at most 200 registers spread over more than 50 um is copied
+       for each group of about 16 registers within 60 um. After the tree, the gates and registers of
+       the ``clk`` port paths move to tree nets that bring them within 8 ps of their mean
+       (``runs/2026-12-28-key-port-tree.rst``).
+     - open: run ``top-cts-13`` on placement parasitics (port registers within 28 ps at SS, staging
+       leaf slew at most 36.1 ps, hold after the tree stage -1.2 ps); sign-off's clock slew, port
+       skew and hold on a routed top with this tree are still to come
+   * - D14
+     - The tile's fast view gives ``ret_out[276]`` 260.1 ps from the clock pin, where flat timing
+       finds about 239.8 ps, so the top's own timing passed hold paths out of ``u_tile_north_0`` that
+       flat timing missed by 7.5 ps at FF (run ``top-route-7``).
+     - moderate
+     - The top's repairs time the tiles' cell arcs at an early derate of 0.92 in place of 0.95, in the
+       flow only. Why the view's arc is later than the tile's own earliest arrival is not traced.
+     - open: flat timing at FF on a routed top repaired that way
    * - A1
      - The interface gives 3 ``reg_clk`` cycles from ``csr_req`` to ``csr_ack`` and 7 for back-to-back
        accesses without saying from which edge they count. After ``csr_ack`` falls the port takes no
