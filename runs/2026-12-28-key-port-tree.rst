@@ -106,6 +106,14 @@ which the builder clusters itself) up to 72.9 ps. The latest register of the top
 to 823.5 ps at SS, since the balanced port registers now sit at 765 ps, later than the free tree's
 mean; the insertion target stays open (pending row clock_skew).
 
+The SRAMs' clocks against the registers that launch their write data, read on the same database
+(placement parasitics, SS): the spectrum banks are clocked at 699.6 to 788.5 ps, and the registers
+that write them at 685.8 to 778.1 ps (mean 710.7 to 713.2 ps). So most banks are now clocked after
+the mean of their writers, by up to 75.4 ps (``u_bank_12`` and ``u_bank_13``), which helps their
+write-data setup and takes from their hold and read paths; ``u_bank_14`` and ``u_bank_15`` are
+clocked 13.5 ps before that mean and 77 ps before their latest writer. In run ``top-route-7`` the
+worst setup went into ``u_bank_1``'s write data with its clock 57 ps before the launching register.
+
 Slew after the detailed route
 -----------------------------
 
