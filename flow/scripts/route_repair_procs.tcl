@@ -11,3 +11,13 @@ proc place_and_route_moved {name {congestion ""}} {
   estimate_parasitics -global_routing
   write_db $::env(RESULTS_DIR)/5_1_grt_${name}.odb
 }
+
+# A pass runs unless the stage resumes from a later one. With ::route_resume_after set to a pass's name, that pass
+# and the ones before it are skipped, since its database holds their work (route_repair_resume.tcl).
+proc route_pass {name body} {
+  if {[info exists ::route_resume_after]} {
+    if {$name eq $::route_resume_after} { unset ::route_resume_after }
+    return
+  }
+  uplevel 1 $body
+}
