@@ -104,10 +104,10 @@ foreach inst [$block getInsts] {
     incr added_gates
   }
   incr split_gates
-  utl::info FLW 940 [format "clock gate %s: %d registers over %.1f um in %d groups" [$inst getName] $count \
+  utl::info FLW 931 [format "clock gate %s: %d registers over %.1f um in %d groups" [$inst getName] $count \
     [expr {double($spread) / $microns}] [llength $groups]]
 }
-utl::info FLW 941 "$split_gates clock gates split, $added_gates copies added"
+utl::info FLW 932 "$split_gates clock gates split, $added_gates copies added"
 
 if {$added_gates} {
   detailed_placement

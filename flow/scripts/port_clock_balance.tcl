@@ -132,7 +132,7 @@ set taken [dict create]
 set distance_cost 0.2
 foreach pass {1 2} {
   lassign [port_spread $units] target low high count over
-  utl::info FLW 950 [format "pass %d: %d port registers in %d units, %.1f to %.1f ps, mean %.1f ps, %d over %s ps" \
+  utl::info FLW 933 [format "pass %d: %d port registers in %d units, %.1f to %.1f ps, mean %.1f ps, %d over %s ps" \
     $pass $count [dict size $units] $low $high $target $over $::env(CLOCK_PORT_LIMIT)]
   set points [attach_points $block]
   set moved 0
@@ -161,8 +161,8 @@ foreach pass {1 2} {
     incr moved
   }
   estimate_parasitics -placement
-  utl::info FLW 951 "pass $pass: $moved units moved"
+  utl::info FLW 934 "pass $pass: $moved units moved"
 }
 lassign [port_spread $units] mean low high count over
-utl::info FLW 952 [format "port registers %.1f to %.1f ps, mean %.1f ps, %d over %s ps" $low $high $mean $over \
+utl::info FLW 935 [format "port registers %.1f to %.1f ps, mean %.1f ps, %d over %s ps" $low $high $mean $over \
   $::env(CLOCK_PORT_LIMIT)]
