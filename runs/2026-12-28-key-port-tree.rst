@@ -160,7 +160,7 @@ The tree of run ``top-cts-13`` went into the route stage with the 40% margin and
 derate at 3 threads. After its global route it had no overflow (29.2% of all layers) and read setup
 -89.2 ps and hold -60.8 ps on the global route's parasitics, before any repair (run ``top-grt-11``
 at the same point: -195.8 and -53.3 ps). Its first slew repair at the 40% margin was still running
-two hours after the global route, with 4,114 buffers added by then, so the stage outlasts the
+nearly two hours after the global route, with 4,114 buffers added by then, so the stage outlasts the
 session that started it. Each pass writes its database, and ``flow/scripts/route_repair_resume.tcl``
 resumes after any of them. The stage's further figures are added here when it ends. It is not
 detailed-routed.
