@@ -159,11 +159,16 @@ Route stage (run ``top-grt-12``)
 The tree of run ``top-cts-13`` went into the route stage with the 40% margin and the tiles' arc
 derate at 3 threads. After its global route it had no overflow (29.2% of all layers) and read setup
 -89.2 ps and hold -60.8 ps on the global route's parasitics, before any repair (run ``top-grt-11``
-at the same point: -195.8 and -53.3 ps). Its first slew repair at the 40% margin was still running
-nearly two hours after the global route, with 4,114 buffers added by then, so the stage outlasts the
-session that started it. Each pass writes its database, and ``flow/scripts/route_repair_resume.tcl``
-resumes after any of them. The stage's further figures are added here when it ends. It is not
-detailed-routed.
+at the same point: -195.8 and -53.3 ps). Its first slew repair at the 40% margin then ran for two
+hours and had repaired 2,298 nets with 4,400 buffers, at a slowing rate (1,000 of its 106,000 nets
+in 11 minutes at the end), since the resizer routes each net that it changes again while it works.
+That pass alone would have run past the session, so run ``top-grt-12`` was stopped. Each pass now
+writes its database, and ``flow/scripts/route_repair_resume.tcl`` resumes after any of them.
+
+Run ``top-grt-13`` starts the route stage again from the same tree, with the slew repair at the same
+margin run first on placement parasitics, in the step before the global route
+(``top_route_prep.tcl``), so that the route stage's own repair finds only what its parasitics add.
+Its figures are added here when it ends. It is not detailed-routed.
 
 Not checked
 -----------
