@@ -53,10 +53,12 @@ registers of the `clk` port paths to tree nets that bring them within 8 ps of th
 (`runs/2026-12-28-key-port-tree.rst`). On the placement of run `top-place-7` (run `top-cts-13`,
 commit f634501) the port registers land within 28 ps at SS, the staging leaves' worst slew is 36.1 ps
 (120.6 ps before) and hold after the tree stage's repair is -1.2 ps (-42.8 ps before), all on
-placement parasitics. Its route stage (run `top-grt-12`, with a slew margin of 40% from sign-off's
-ratio of 1.46 to the global route's figures) is running, with no overflow after its global route;
-it has not been detailed-routed. Each of that stage's repair passes can be resumed from the database
-it writes (`flow/scripts/route_repair_resume.tcl`).
+placement parasitics. Its route stage takes a slew margin of 40%, from sign-off's ratio of 1.46 to
+the global route's figures. A first try (run `top-grt-12`) had no overflow after its global route,
+but its slew repair on the global route's parasitics ran two hours and was stopped. Run `top-grt-13`
+repairs slew at that margin on placement parasitics first and is running; no top with this tree has
+been detailed-routed. Each of the stage's repair passes can be resumed from the database it writes
+(`flow/scripts/route_repair_resume.tcl`).
 
 Flat timing across both levels (the project's own check) passes at SS in both modes (setup +17.0 ps,
 hold +44.3 ps at the boundary) and misses hold at FF by 7.5 ps on 23 endpoints out of
