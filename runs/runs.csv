@@ -85,4 +85,4 @@ top-views-7,trona_bru,hand-off views of the routed top of top-route-7 (three Lib
 top-eco-4,trona_bru,ECO round on the routed top of top-route-7 with slew and hold repair on sign-off's extraction (stopped in the detailed router's first pass at 37.0 GB; 24 min),-126.0 (estimate; changed nets unextracted),-8428.1,+3.1 (estimate),n/a,n/a,not counted,not counted,2026-12-28-top-views-eco.rst
 ci-17,project,make test from a clean clone with an empty HOME at commit c6fe6e9 (pass; 815 s while the route stage of top-grt-12 ran),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
 top-grt-12,trona_bru,route stage of the tree of top-cts-13 at a 40% slew margin (stopped in its first slew repair after two hours; 2298 nets repaired),-89.2 (global route parasitics before repair),n/a,-60.8 (before repair),0 (29.2% of all layers),n/a,not counted,not counted,2026-12-28-key-port-tree.rst
-ci-18,project,make test from a clean clone with an empty HOME at commit 09b3abd (pass; 13 min while the route stage ran),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
+ci-18,project,make test from a clean clone with an empty HOME at commit 09b3abd (pass; 736 s while the route stage ran),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
