@@ -168,7 +168,31 @@ writes its database, and ``flow/scripts/route_repair_resume.tcl`` resumes after 
 Run ``top-grt-13`` starts the route stage again from the same tree, with the slew repair at the same
 margin run first on placement parasitics, in the step before the global route
 (``top_route_prep.tcl``), so that the route stage's own repair finds only what its parasitics add.
-Its figures are added here when it ends. It is not detailed-routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of run ``top-grt-13``
+     - Time
+     - Result
+   * - slew repair on placement parasitics (step before the route)
+     - 3.5 min with the step's timing repair
+     - 2,844 slew and 18 capacitance violations; 4,972 buffers in 2,171 nets, 702 cells resized;
+       setup -0.1 ps and hold +1.4 ps on placement parasitics after the step
+   * - global route
+     - 17.5 min (pin access 9 min before it)
+     - no overflow after its extra iterations (29.7% of all layers); setup -122.6 ps and hold
+       -102.7 ps on the global route's parasitics, before repair
+   * - slew repair on the global route's parasitics
+     - 22 min
+     - 1,474 slew and 10 capacitance violations; 1,232 buffers in 1,109 nets, 584 cells resized;
+       database ``5_1_grt_repair_design.odb`` written
+
+The same pass of run ``top-grt-12`` had not ended after two hours. The setup, hold and later passes
+were still running at the end of the session; the stage resumes after the written pass. Its further
+figures are added here when it ends. It is not detailed-routed. The step before the route added 2%
+more cells, and setup and hold before the route stage's repair read 33.4 and 41.9 ps worse than in
+run ``top-grt-12``; neither has been traced.
 
 Not checked
 -----------

@@ -56,8 +56,9 @@ commit f634501) the port registers land within 28 ps at SS, the staging leaves' 
 placement parasitics. Its route stage takes a slew margin of 40%, from sign-off's ratio of 1.46 to
 the global route's figures. A first try (run `top-grt-12`) had no overflow after its global route,
 but its slew repair on the global route's parasitics ran two hours and was stopped. Run `top-grt-13`
-repairs slew at that margin on placement parasitics first and is running; no top with this tree has
-been detailed-routed. Each of the stage's repair passes can be resumed from the database it writes
+repairs slew at that margin on placement parasitics first; its own slew repair on the global route's
+parasitics then took 22 minutes, and its later passes were still running at the end of the session.
+No top with this tree has been detailed-routed. Each of the stage's repair passes can be resumed from the database it writes
 (`flow/scripts/route_repair_resume.tcl`).
 
 Flat timing across both levels (the project's own check) passes at SS in both modes (setup +17.0 ps,
