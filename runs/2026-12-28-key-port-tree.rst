@@ -187,9 +187,12 @@ margin run first on placement parasitics, in the step before the global route
      - 22 min
      - 1,474 slew and 10 capacitance violations; 1,232 buffers in 1,109 nets, 584 cells resized;
        database ``5_1_grt_repair_design.odb`` written
+   * - setup repair on the global route's parasitics
+     - 13 min
+     - setup +0.171 ps; database ``5_1_grt_repair_setup.odb`` written
 
-The same pass of run ``top-grt-12`` had not ended after two hours. The setup, hold and later passes
-were still running at the end of the session; the stage resumes after the written pass. Its further
+The same slew pass of run ``top-grt-12`` had not ended after two hours. The hold and later passes
+were still running at the end of the session; the stage resumes after the last written pass. Its further
 figures are added here when it ends. It is not detailed-routed. The step before the route added 2%
 more cells, and setup and hold before the route stage's repair read 33.4 and 41.9 ps worse than in
 run ``top-grt-12``; neither has been traced.
