@@ -15,7 +15,7 @@ proc gate_center {iterms} {
 
 # Splits the clock pins into the given number of groups by cutting the longer side of their box at the share of
 # the pins that each half takes.
-proc split_groups {iterms groups} {
+proc cut_groups {iterms groups} {
   if {$groups <= 1} { return [list $iterms] }
   set points {}
   foreach iterm $iterms {
@@ -30,7 +30,7 @@ proc split_groups {iterms groups} {
   set cut [expr {round([llength $points] * double($first) / $groups)}]
   set low [lmap point [lrange $points 0 [expr {$cut - 1}]] { lindex $point 0 }]
   set high [lmap point [lrange $points $cut end] { lindex $point 0 }]
-  return [concat [split_groups $low $first] [split_groups $high [expr {$groups - $first}]]]
+  return [concat [cut_groups $low $first] [cut_groups $high [expr {$groups - $first}]]]
 }
 
 proc pin_spread {iterms} {
@@ -45,7 +45,7 @@ proc narrow_groups {groups limit} {
   set result {}
   foreach group $groups {
     if {[llength $group] > 1 && [pin_spread $group] > $limit} {
-      lappend result {*}[narrow_groups [split_groups $group 2] $limit]
+      lappend result {*}[narrow_groups [cut_groups $group 2] $limit]
     } else {
       lappend result $group
     }
@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
   set spread [pin_spread $sinks]
   if {$spread <= $spread_limit} continue
 
-  set groups [split_groups $sinks [expr {($count + $group_size - 1) / $group_size}]]
+  set groups [cut_groups $sinks [expr {($count + $group_size - 1) / $group_size}]]
   set groups [narrow_groups $groups $group_limit]
   lassign [gate_center [lindex $groups 0]] x y
   $inst setLocation $x $y

@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ENTRY_DB) [file rootname $::env(ENTRY_DB)].sdc
 set block [ord::get_db_block]
 set ::microns [expr {double([$block getDbUnitsPerMicron])}]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 proc pin_point {iterm} {
   set box [$iterm getBBox]
@@ -22,18 +23,9 @@ proc repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-proc driver_of {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { return NULL }
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} { return $other }
-  }
-  return NULL
-}
-
 proc backward {iterm} {
   set total 0
-  while {[set driver [driver_of $iterm]] ne "NULL"} {
+  while {[set net [$iterm getNet]] ne "NULL" && [set driver [driver_iterm $net]] ne "NULL"} {
     incr total [distance $driver $iterm]
     set inst [$driver getInst]
     if {![repeater $inst]} break

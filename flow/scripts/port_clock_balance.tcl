@@ -1,12 +1,7 @@
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return NULL
-}
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 proc clock_sinks {net} {
   set sinks {}
@@ -19,7 +14,7 @@ proc clock_sinks {net} {
 # A leaf of the free register tree: a buffer whose net reaches the clock port through buffers alone.
 proc free_tree {net} {
   while {1} {
-    set driver [net_driver $net]
+    set driver [driver_iterm $net]
     if {$driver eq "NULL"} { return 1 }
     set master [[$driver getInst] getMaster]
     if {![string match BUF* [$master getName]]} { return 0 }
@@ -29,11 +24,6 @@ proc free_tree {net} {
 
 proc pin_arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
-
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # PORT REGISTERS
@@ -63,14 +53,14 @@ foreach {name clock} $port_registers {
   set net [$clock getNet]
   set head $clock
   while {1} {
-    set driver [net_driver $net]
+    set driver [driver_iterm $net]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set head [$inst findITerm CLK]
       set net [$head getNet]
       while {[llength [clock_sinks $net]] == 1} {
-        set upper [net_driver $net]
+        set upper [driver_iterm $net]
         if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} break
         set head [[$upper getInst] findITerm A]
         set net [$head getNet]
@@ -92,13 +82,13 @@ proc attach_points {block} {
   set points {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set driver [net_driver $net]
+    set driver [driver_iterm $net]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     if {![free_tree $net]} continue
     set sinks [clock_sinks $net]
     if {[llength [lsearch -all -inline -not [lmap iterm $sinks { [[$iterm getInst] getMaster] isBlock }] 0]]} continue
     foreach iterm $sinks {
-      lappend points [list $net [pin_arrival $iterm] {*}[inst_center [$iterm getInst]]]
+      lappend points [list $net [pin_arrival $iterm] {*}[iterm_center $iterm]]
     }
   }
   return $points
@@ -143,7 +133,7 @@ foreach pass {1 2} {
     if {$error <= $tolerance} continue
     set offset [expr {$unit_arrival - [pin_arrival $head]}]
     set old_net [$head getNet]
-    lassign [inst_center [$head getInst]] x y
+    lassign [iterm_center $head] x y
     set best ""
     foreach point $points {
       lassign $point net arrival point_x point_y

@@ -21,3 +21,24 @@ proc route_pass {name body} {
   }
   uplevel 1 $body
 }
+
+# The repair passes that the stage runs before and after its whole route.
+proc slew_repair_pass {name args} {
+  repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_SLEW_MARGIN) -verbose
+  place_and_route_moved $name {*}$args
+}
+
+proc setup_repair_pass {name args} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(TOP_ROUTE_REPAIR_ITERATIONS) -verbose
+  place_and_route_moved $name {*}$args
+}
+
+# The kit's delay cells are barred with the other weak cells, but they give hold repair two to three times the delay
+# of a buffer for the same area.
+proc hold_repair_pass {name args} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(TOP_ROUTE_REPAIR_ITERATIONS) \
+    -verbose
+  set_dont_use $::env(DONT_USE_CELLS)
+  place_and_route_moved $name {*}$args
+}

@@ -4,15 +4,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] eco_procs.tcl]
 
-# New nets take the guides of the net they came from, which cover their pins, since no global route runs here.
-# An incremental global route from a written database took more than two hours for 5,689 nets (run top-eco-1) and
-# more than 11 minutes for 768 (run top-eco-2) before it was stopped.
-proc copy_guides {from to} {
-  foreach guide [$from getGuides] {
-    odb::dbGuide_create $to [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
-  }
-}
-
 proc report_round {label} {
   sta::redirect_file_begin $::env(REPORTS_DIR)/6_0_eco_$label.rpt
   report_check_types -max_slew -max_capacitance -violators -digits 1
@@ -155,7 +146,6 @@ foreach leaf $leaves {
   if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
   set input [$leaf findITerm A]
   set upper [[[$parent getInst] findITerm A] getNet]
-  copy_guides [$input getNet] $upper
   $input disconnect
   $input connect $upper
   incr lifted
@@ -185,15 +175,10 @@ proc clock_buffer {block master name input sinks} {
   $buffer setLocation $cx $cy
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
-  # A twin hangs on its leaf's input net, whose guides end at the leaf. The sinks' net has guides over both the leaf
-  # and the twin's place, so the input net takes them too.
-  set sink_net [[lindex $sinks 0] getNet]
-  if {$sink_net ne $input} { copy_guides $sink_net $input }
   # The net takes a name of its own: a net and a cell of one name break the netlist and the extraction.
   set leaf [odb::dbNet_create $block "${name}_clk"]
   $leaf setSigType CLOCK
   [$buffer findITerm Y] connect $leaf
-  copy_guides $sink_net $leaf
   foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $leaf
@@ -281,11 +266,16 @@ report_round hold
 # Only new and resized cells move. Every other cell is locked while they are legalized, since a moved cell leaves
 # its wires behind (run top-eco-4 moved cells up to 37 um, and the router found a clock buffer's pin outside its
 # guides).
-set locked {}
+set changed_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed_cells $name 1
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $changed_cells [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -295,15 +285,9 @@ check_placement -verbose
 
 # ROUTE AND FILL
 # Every net whose pins changed, moved or changed cell loses its wires and its guides, and takes a guide over the box
-# of its pins on every routing layer, since no global route runs here. The router keeps no state between sessions,
+# of its pins on every routing layer, since no global route runs here: an incremental global route from a written
+# database took more than two hours for 5,689 nets (run top-eco-1). The router keeps no state between sessions,
 # so it visits every pin and every region again, but it rips up only what the round changed.
-set changed_cells [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    dict set changed_cells $name 1
-  }
-}
 set tech [[ord::get_db] getTech]
 set layers [lmap name {M1 M2 M3 M4 M5 M6 M7} { $tech findLayer $name }]
 set die [$block getDieArea]

@@ -16,6 +16,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # repaired 2,298 nets in its first two hours in run top-grt-12 and was still going. The same repair on placement
 # parasitics takes the bulk of those nets first, and the route stage then repairs what its own parasitics add.
 repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_SLEW_MARGIN) -verbose
+
+# SETUP AND HOLD
 # The first try of this pass (run top-grt-4) brought setup from -304.2 to -126.5 ps and its total from -123,389 to
 # -33,478 ps in 570 iterations, then went on without gain past 1,900 and was stopped. The bound of 600 iterations
 # given here did not stop the second try (run top-grt-5): it ran 2,041 iterations in about 20 minutes and ended at

@@ -36,39 +36,22 @@ source [file join [file dirname [info script]] route_repair_procs.tcl]
 
 # SLEW AND CAPACITANCE
 # A margin of TOP_ROUTE_SLEW_MARGIN percent covers the detailed route's detours.
-route_pass repair_design {
-  repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_SLEW_MARGIN) -verbose
-  place_and_route_moved repair_design
-}
+route_pass repair_design { slew_repair_pass repair_design }
 
 # SETUP
 # After the slew repair, the global route's parasitics leave 528 endpoints short at SS, and a pass on the worst
 # endpoint alone ended at -22.4 ps (run top-grt-8a). This pass takes every violating endpoint, without the hold cells.
-route_pass repair_setup {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(TOP_ROUTE_REPAIR_ITERATIONS) -verbose
-  place_and_route_moved repair_setup
-}
+route_pass repair_setup { setup_repair_pass repair_setup }
 
 # HOLD
-# The kit's delay cells are barred with the other weak cells, but they give hold repair two to three times the delay
-# of a buffer for the same area.
-route_pass repair_hold {
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(TOP_ROUTE_REPAIR_ITERATIONS) \
-    -verbose
-  set_dont_use $::env(DONT_USE_CELLS)
-  # In run top-grt-8b this pass inserted about 2,600 delay cells, and the incremental route after their legalization
-  # ended with congestion and stopped the stage. The route is let through here, and the whole route at the end gives
-  # the overflow that is judged before any detailed route.
-  place_and_route_moved repair_hold -allow_congestion
-}
+# In run top-grt-8b this pass inserted about 2,600 delay cells, and the incremental route after their legalization
+# ended with congestion and stopped the stage. The route is let through here, and the whole route at the end gives
+# the overflow that is judged before any detailed route.
+route_pass repair_hold { hold_repair_pass repair_hold -allow_congestion }
 
 # SLEW AND CAPACITANCE AGAIN
 # For the hold cells, which repair_design does not see as they are placed.
-route_pass repair_design_2 {
-  repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_SLEW_MARGIN) -verbose
-  place_and_route_moved repair_design_2 -allow_congestion
-}
+route_pass repair_design_2 { slew_repair_pass repair_design_2 -allow_congestion }
 
 # WHOLE ROUTE
 # The incremental route leaves the congestion that it meets beside the changed nets (run top-grt-8c ended there), so

@@ -13,28 +13,15 @@
 source [file join [file dirname [info script]] route_repair_procs.tcl]
 
 route_pass repair_design_after {
-  repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_SLEW_MARGIN) -verbose
-  place_and_route_moved repair_design_after -allow_congestion
+  slew_repair_pass repair_design_after -allow_congestion
   report_worst_slack -max -digits 1
 }
 
-route_pass repair_setup_after {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(TOP_ROUTE_REPAIR_ITERATIONS) -verbose
-  place_and_route_moved repair_setup_after -allow_congestion
-}
+route_pass repair_setup_after { setup_repair_pass repair_setup_after -allow_congestion }
 
-route_pass repair_hold_after {
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(TOP_ROUTE_REPAIR_ITERATIONS) \
-    -verbose
-  set_dont_use $::env(DONT_USE_CELLS)
-  place_and_route_moved repair_hold_after -allow_congestion
-}
+route_pass repair_hold_after { hold_repair_pass repair_hold_after -allow_congestion }
 
-route_pass repair_design_after_2 {
-  repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_SLEW_MARGIN) -verbose
-  place_and_route_moved repair_design_after_2 -allow_congestion
-}
+route_pass repair_design_after_2 { slew_repair_pass repair_design_after_2 -allow_congestion }
 
 sta::redirect_file_begin $::env(REPORTS_DIR)/5_1_grt_electrical_after.rpt
 report_check_types -max_slew -max_capacitance -violators -digits 1
