@@ -114,8 +114,8 @@ Detailed route (run ``top-route-8``)
 
 The detailed route of ``5_1_grt.odb`` ran at 12 threads from 08:43 and ended in 4 h 26 min (peak
 38.7 GB), slower than the 3 h 12 min of run ``top-route-7`` because other jobs shared the machine for
-part of it. Fill, the final report and the GDS merge followed (16 min). The router's final violation
-count was not read for this record.
+part of it. The router's passes left 32,952, 4,294, 2,206, 35, 1, 1 and 0 violations, so it ended
+clean after seven passes. Fill, the final report and the GDS merge followed (16 min).
 
 Sign-off's timing groups on it (``signoff run --only parasitics,slack,clocks,electrical``, sign-off's
 extraction, run ``top-signoff-9``) and the project's first checks on the flow's own extraction:

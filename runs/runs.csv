@@ -89,7 +89,7 @@ ci-18,project,make test from a clean clone with an empty HOME at commit 09b3abd 
 top-grt-13,trona_bru,route stage of the tree of top-cts-13 with the slew repair first on placement parasitics (resumed after its setup pass; hold pass -101.6 to -15.1; whole route then -288.8 setup and -33.2 hold; last passes to -0.9 and +0.1),-0.9 (global route parasitics after the last pass),n/a,+0.1 (global route parasitics after the last pass),0 (29.8% of all layers after the whole route),n/a,not counted,not counted,2026-12-28-top-route-8.rst
 ci-19,project,make test from a clean clone with an empty HOME at commit 442218d (pass; 869 s while the route stage ran; later commits change records only),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
 ci-20,project,make test from a clean clone with an empty HOME at commit 70b5694 (pass; 1571 s while the detailed route of top-route-8 ran at 12 threads),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
-top-route-8,trona_bru,detailed route of top-grt-13 to GDS at 12 threads (4 h 26 min; router's violation count not read),-43.5 (sign-off timing groups only; top-signoff-9),-844,-21.7 at FF (sign-off),0 (global route),not read,not counted,102101,2026-12-28-top-route-8.rst
+top-route-8,trona_bru,detailed route of top-grt-13 to GDS at 12 threads (4 h 26 min; clean after seven passes),-43.5 (sign-off timing groups only; top-signoff-9),-844,-21.7 at FF (sign-off),0 (global route),0 (router),not counted,102101,2026-12-28-top-route-8.rst
 top-signoff-9,trona_bru,sign-off groups parasitics slack clocks electrical on top-route-8 (electrical passes; port skew 68.7 ps at SS; clock slew 84.1 ps on 2 pins at TT),-43.5,-844,-21.7 at FF,n/a,n/a,n/a,n/a,2026-12-28-top-route-8.rst
 top-grt-14a,trona_bru,global route only of the last netlist of top-grt-13 with double width and spacing on 989 upper clock nets and clock nets on M4 to M7 (26 clock nets over 15 ps or 60 ps; worst 33.3 ps),-124.6 (global route parasitics without repair),n/a,-16.0,0 (30.2%),n/a,not counted,not counted,2026-12-28-top-route-8.rst
 top-grt-14b,trona_bru,global route only of the same netlist with clock nets on M4 to M7 and no rule (56 clock nets over; worst 103.2 ps),-95.9 (global route parasitics without repair),n/a,-71.0,0 (29.8%),n/a,not counted,not counted,2026-12-28-top-route-8.rst
