@@ -4,7 +4,7 @@ Trona-BRU design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan and
 worked concrete cases through it (findings R1 to R10). A second set of cases, found by reading the
 plan and the requirements, followed (findings S1 to S4). Findings D1 and D2 came from the first
-synthesis and placement runs, D3 to D6 from the first clock-tree and routing runs, and D7 to D15 from
+synthesis and placement runs, D3 to D6 from the first clock-tree and routing runs, and D7 to D16 from
 the later routing and sign-off runs. The architecture changes that followed (row-split banks,
 decomposer stages, digit-pair windows, the parity rule, explicit slots and the key ring) had a second
 review by a reviewer who had only the requirements and the plan (findings V1 to V10). Findings A1
@@ -435,6 +435,18 @@ cover it, or has run and still misses, and then gives the run and its figure.
        spacing on M4 to M7 (``top_route_prep.tcl``).
      - open: global route only (run ``top-grt-14a``: 26 nets over 15 ps, worst 33.3 ps); no route
        stage or detailed route with the rule yet
+   * - D16
+     - Sign-off holds each register on a ``clk`` port path within 46.9 ps of the mean arrival at every
+       register of the clock. The tree stage balanced the port registers to their own mean instead. In
+       run ``top-route-8`` they lay within 36 ps of that mean, but 42 to 97 ps after the clock's mean
+       by the late arrival, and sign-off's port skew at SS was 68.7 ps on 128 of 1,227 registers.
+     - moderate
+     - The tree stage moves the port gates and registers toward the clock's mean over all of its
+       registers, the SRAMs, tiles and clock gates aside (``port_clock_balance.tcl``).
+     - open: tree stage only (run ``top-cts-14``, placement parasitics): 252 port registers over at
+       the start, 3 after three passes (670.0 to 763.6 ps against a mean of 719.4 ps); the tree's hold
+       repair then inserted 2,352 buffers where run ``top-cts-13`` took 69, and left setup at -52.4 ps
+       on one endpoint (``u_key_buffer/ready``); no routed top with this balance yet
    * - A1
      - The interface gives 3 ``reg_clk`` cycles from ``csr_req`` to ``csr_ack`` and 7 for back-to-back
        accesses without saying from which edge they count. After ``csr_ack`` falls the port takes no

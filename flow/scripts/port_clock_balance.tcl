@@ -94,12 +94,29 @@ proc attach_points {block} {
   return $points
 }
 
+# CLOCK MEAN
+# Sign-off holds each port register to the mean arrival of every register of its clock, SRAMs and tiles aside, and
+# not to the mean of the port registers alone. In run top-route-8 the port registers lay within 36 ps of their own
+# mean but 42 to 97 ps after the clock's mean, 68.7 ps at SS by sign-off against its 46.9 ps.
+proc clock_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
 # BALANCE
-# Budgets at a port count from the mean clock arrival of its registers, and each register must lie within 5% of
-# the period of that mean. Every gate or lone register that lies more than CLOCK_PORT_TOLERANCE from the mean
-# moves to the net of the free tree, within reach, whose arrival at a pin nearby brings it nearest the mean. A net
-# takes at most four moved units, so that its own arrival stays.
-proc port_spread {units} {
+# Every gate or lone register that lies more than CLOCK_PORT_TOLERANCE from the clock's mean moves to the net of the
+# free tree, within reach, whose arrival at a pin nearby brings it nearest that mean. A net takes at most four
+# moved units, so that its own arrival stays.
+proc port_spread {units target} {
   set arrivals {}
   dict for {head clocks} $units {
     foreach clock $clocks { lappend arrivals [pin_arrival $clock] }
@@ -108,7 +125,7 @@ proc port_spread {units} {
   set arrivals [lsort -real $arrivals]
   set over 0
   foreach arrival $arrivals {
-    if {abs($arrival - $mean) > $::env(CLOCK_PORT_LIMIT)} { incr over }
+    if {abs($arrival - $target) > $::env(CLOCK_PORT_LIMIT)} { incr over }
   }
   return [list $mean [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals] $over]
 }
@@ -117,15 +134,20 @@ set tolerance $::env(CLOCK_PORT_TOLERANCE)
 set reach [expr {$::env(CLOCK_PORT_REACH) * $microns}]
 set taken [dict create]
 # The arrival at a pin nearby leaves out the wire to the gate, which made moved gates land 16 ps late on average,
-# so nearer pins are preferred by 0.2 ps a micron, and a second pass corrects what is left. A third pass widened
-# the spread again, from 28 to 47 ps (run top-cts-12).
+# so nearer pins are preferred by 0.2 ps a micron, and later passes correct what is left. A third pass widened the
+# spread again, from 28 to 47 ps (run top-cts-12), and toward the clock's mean a second pass left 50 registers over
+# where the first had left 4 (first try of run top-cts-14). So each pass puts back every unit that its move took
+# further from the mean.
 set distance_cost 0.2
-foreach pass {1 2} {
-  lassign [port_spread $units] target low high count over
-  utl::info FLW 933 [format "pass %d: %d port registers in %d units, %.1f to %.1f ps, mean %.1f ps, %d over %s ps" \
-    $pass $count [dict size $units] $low $high $target $over $::env(CLOCK_PORT_LIMIT)]
+set port_clock [lindex [get_property [get_pins [[[lindex [dict values $port_registers] 0] getInst] getName]/CLK] clocks] 0]
+foreach pass {1 2 3} {
+  set target [clock_mean $port_clock]
+  lassign [port_spread $units $target] mean low high count over
+  utl::info FLW 933 [format \
+    "pass %d: %d port registers in %d units, %.1f to %.1f ps, mean %.1f ps, clock mean %.1f ps, %d over %s ps" \
+    $pass $count [dict size $units] $low $high $mean $target $over $::env(CLOCK_PORT_LIMIT)]
   set points [attach_points $block]
-  set moved 0
+  set moved {}
   dict for {head clocks} $units {
     set arrivals [lmap clock $clocks { pin_arrival $clock }]
     set unit_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -148,11 +170,25 @@ foreach pass {1 2} {
     $head disconnect
     $head connect [lindex $best 1]
     dict incr taken [lindex $best 1]
-    incr moved
+    lappend moved [list $head $old_net $error]
   }
   estimate_parasitics -placement
-  utl::info FLW 934 "pass $pass: $moved units moved"
+
+  set restored 0
+  foreach move $moved {
+    lassign $move head old_net error
+    set arrivals [lmap clock [dict get $units $head] { pin_arrival $clock }]
+    set unit_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {abs($unit_arrival - $target) <= $error} continue
+    dict incr taken [$head getNet] -1
+    $head disconnect
+    $head connect $old_net
+    incr restored
+  }
+  if {$restored} { estimate_parasitics -placement }
+  utl::info FLW 934 "pass $pass: [llength $moved] units moved, $restored of them put back"
 }
-lassign [port_spread $units] mean low high count over
-utl::info FLW 935 [format "port registers %.1f to %.1f ps, mean %.1f ps, %d over %s ps" $low $high $mean $over \
-  $::env(CLOCK_PORT_LIMIT)]
+set target [clock_mean $port_clock]
+lassign [port_spread $units $target] mean low high count over
+utl::info FLW 935 [format "port registers %.1f to %.1f ps, mean %.1f ps, clock mean %.1f ps, %d over %s ps" \
+  $low $high $mean $target $over $::env(CLOCK_PORT_LIMIT)]
