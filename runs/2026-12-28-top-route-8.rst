@@ -159,9 +159,12 @@ The port tree removed the staging's clock slew and most of its hold misses, and 
 repair cleared the electrical group. The new misses sit on the feeder's slot registers, whose clocks
 arrive late through the detoured upper nets of their trees (above): they launch late into
 ``u_tile_south_0`` (flat setup) and capture late from the decomposer (hold). The port skew is worse
-than the tree stage's estimate (28 ps on placement parasitics). The flat-timing runs at FF and in
-shift and the clock-tree check at FF were not run; the whole sign-off (DRC, LVS, IR, power and the
-rest) has not run on this layout.
+than the tree stage's estimate (28 ps on placement parasitics); its cause is design review D16
+(``runs/2026-12-28-top-route-9.rst``). On sign-off's extraction, flat timing in shift at SS passes
+(hold +30.4 ps), at FF in both modes it meets setup and misses hold by 4.2 ps on 15 endpoints out of
+``u_tile_south_0`` (13) and ``u_tile_north_0`` (2) into the feeder's return registers, and the
+clock-tree check at FF passes (insertion 547.6 ps, tile skew 41.4 ps). The whole sign-off (DRC, LVS,
+IR, power and the rest) has not run on this layout.
 
 Upper clock nets at global route
 --------------------------------

@@ -94,3 +94,7 @@ top-signoff-9,trona_bru,sign-off groups parasitics slack clocks electrical on to
 top-grt-14a,trona_bru,global route only of the last netlist of top-grt-13 with double width and spacing on 989 upper clock nets and clock nets on M4 to M7 (26 clock nets over 15 ps or 60 ps; worst 33.3 ps),-124.6 (global route parasitics without repair),n/a,-16.0,0 (30.2%),n/a,not counted,not counted,2026-12-28-top-route-8.rst
 top-grt-14b,trona_bru,global route only of the same netlist with clock nets on M4 to M7 and no rule (56 clock nets over; worst 103.2 ps),-95.9 (global route parasitics without repair),n/a,-71.0,0 (29.8%),n/a,not counted,not counted,2026-12-28-top-route-8.rst
 ci-21,project,make test from a clean clone with an empty HOME at commit ef7469d (pass; 1106 s; the later commit changes the design review and one comment),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
+top-cts-14,trona_bru,tree stage on the placement of top-place-7 with the port registers balanced toward the clock's mean in three passes that put back worse moves (3 of 1221 over at the tree stage; 2352 hold buffers; a first try without the put-back step left 50 over),-52.4 (placement parasitics; u_key_buffer/ready),n/a,+10.0,n/a,n/a,not counted,not counted,2026-12-28-top-route-9.rst
+top-grt-15,trona_bru,route stage of top-grt-13 resumed before its whole route with the upper clock rule on 989 clock nets (8 threads; 63 min),-0.1 (global route parasitics),-0.1,+6.0 (global route parasitics),0 (30.1% of all layers),n/a,not counted,not counted,2026-12-28-top-route-9.rst
+top-route-9,trona_bru,detailed route of top-grt-15 at 12 threads (stopped after 77 min at 70% of the first pass with 42777 violations; top-route-8 had 19435 at that point),n/a,n/a,n/a,0 (global route),42777 at 70% of the first pass (router),not counted,not counted,2026-12-28-top-route-9.rst
+top-signoff-10,trona_bru,whole sign-off of the layout of top-route-8 at commit 9d8a1f2 (SIGNOFF OPEN; 26 groups pass with drc lvs ir power and levels; slack and clocks open; 95 min at 10 cores),-43.5 (sign-off),-844,-21.7 at FF (sign-off),0,0 (router; DRC clean),14200.2,102101,2026-12-28-top-route-9.rst

@@ -19,16 +19,16 @@ trona_bru,bench_cycles,25690
 trona_bru,bench_steady_end_ns,18503.5
 trona_bru,bench_steady_start_ns,4651.1
 trona_bru,bench_step_cycles,3692
-trona_bru,cell_area_um2,13453.1
+trona_bru,cell_area_um2,14200.2
 trona_bru,core_area_um2,210713
 trona_bru,die_area_um2,214760
 trona_bru,excepted_endpoints,355
 trona_bru,exceptions,10
-trona_bru,hold_slack_ns,-0.038303
+trona_bru,hold_slack_ns,-0.021654
 trona_bru,max_delays_ns,0.938
 trona_bru,period_ns,0.938
-trona_bru,power_mw,486.613
-trona_bru,setup_slack_ns,-0.079775
+trona_bru,power_mw,490.612
+trona_bru,setup_slack_ns,-0.043533
 trona_bru,synth_cells,73690
-trona_bru,timed_endpoints,74948
-trona_bru,wire_length_um,2.37165e+06
+trona_bru,timed_endpoints,75456
+trona_bru,wire_length_um,2.3981e+06

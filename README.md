@@ -9,7 +9,7 @@ logic-only butterfly tile (`bru_tile`) under a top level (`trona_bru`) that hold
 ![Routed tile](runs/bru_tile_routed.png) ![Routed top](runs/trona_bru_routed.png)
 
 The pictures are the routed tile (run `tile-eco-B`, metal layers M1 to M6; the feedthrough buffer of
-run `tile-feed` is one cell more) and the routed top (run `top-route-7`, M1 to M7): the SRAM columns
+run `tile-feed` is one cell more) and the routed top (run `top-route-8`, M1 to M7): the SRAM columns
 and the top logic between them at the west, and the two tile rows at the east, the north row shifted
 west to clear the keep-out at the north-east corner.
 
@@ -20,69 +20,46 @@ hold +6.9 ps at every corner and mode, 20.27 mW, static drop 0.34%, DRC and LVS 
 run on the current RTL (run `tile-feed-2`, commit 59f8140) passes again with 27 groups and the same
 figures, so the top's levels check can read it.
 
-The newest routed top (run `top-route-8`, flow of commit 89eba49) has the port registers' tree of
-run `top-cts-13` and the route stage of run `top-grt-13` (setup -0.9 ps and hold +0.1 ps on the
-global route's parasitics, no overflow), and is detailed-routed to GDS. Only sign-off's timing groups
-have run on it (run `top-signoff-9`): setup -43.5 ps at SS on 69 endpoints, hold -21.7 ps at FF on
-38, no slew, capacitance or fanout violation, clock slew at TT 84.1 ps on 2 pins, and port skew
-68.7 ps at SS. Flat timing at SS on the flow's extraction misses setup by 151.1 ps into
-`u_tile_south_0` from the feeder's slot registers, whose clocks arrive late through upper tree nets
-that the global route detoured; the step before the route now gives those nets double width and
-spacing (run `top-grt-14a`: 26 slow clock nets in place of 64), which has not been routed yet
-(`runs/2026-12-28-top-route-8.rst`). The whole sign-off has not run on this layout, so the figures
-below still come from `top-route-7`.
+The routed top (`trona_bru`, run `top-route-8`, flow of commit 89eba49) has the placement of run
+`top-place-7` (M5 straps every 5.4 um), the port registers' tree of run `top-cts-13` and the route
+stage of run `top-grt-13`, and its detailed route ended with no violation. Its whole `signoff` run
+(run `top-signoff-10`, commit 9d8a1f2) gives SIGNOFF OPEN: 26 groups pass, DRC, LVS, IR, power,
+routing, electrical, equivalence, the gate-level runs, size and levels among them, and two stay open
+on the pending list:
 
-The previous routed top (`trona_bru`, run `top-route-7`) adds two fixes to the layout of run
-`top-route-6`. The tree stage moves far clock buffers nearer their gate tree (run `top-cts-7`), and
-the route stage repairs on the global route's parasitics, with a last pass after its whole global
-route (runs `top-grt-9` and `top-grt-10`: setup -6.0 ps, hold -26.2 ps and no slew violation at that
-stage, no overflow). It is detailed-routed with no violation in 3 h 12 min at 12 threads and merged
-to GDS. Its whole `signoff` run (run `top-signoff-8`) passes 24 groups, DRC, LVS, equivalence, the gate-level
-runs, routing, power, size and the levels check among them, and the static drop meets its limit (its
-group failed only on its stale pending row, since removed). It gives SIGNOFF FAIL and leaves open:
+* slack: setup at SS in func -43.5 ps on 69 endpoints into the SRAMs' write data, where the SRAM's
+  clock lands 97 ps before the launching register's; shift, TT and FF meet setup. Hold at FF
+  -21.7 ps on 38 endpoints in both modes, into the feeder's slot scan inputs;
+* clocks: port skew 68.7 ps at SS against 46.9 ps, and clock slew at TT 84.1 ps against 60 ps on 2 of
+  12,129 pins.
 
-* setup at SS in func, -79.8 ps on 258 endpoints into the SRAMs' write data (-350.2 ps on 1,414 in
-  run `top-route-6`); shift, TT and FF meet setup;
-* hold at the key port's staging alone, -38.3 ps at FF on 150 endpoints (-158.6 ps on 1,616 before),
-  where the staging registers' clocks spread over 70 ps and each key input feeds the same word of all
-  eight entries through one buffer, so no delay on it serves every entry;
-* slew, 346 pins at SS, worst 449.8 ps (2,321 pins and 890 ps before);
-* clocks: port skew 51.5 ps at SS against 46.9 ps on 53 of 1,227 port registers (109.5 ps before),
-  and clock slew at TT up to 150.1 ps against 60 ps on 235 pins, worst at the key port's staging.
+The static drop is 1.77% on VDD and 2.34% on VSS (limit 2.5% at the top), so 2.09% and 2.68% with the
+tile's 0.32% and 0.34%. The power at
+the workload is 490.6 mW, of which 435.8 mW are the SRAMs' stated figures, so it is an estimate.
 
-The static drop passes now at 2.34% on both rails (3.48% and 3.30% before), and with the tile's 0.34%
-the sum is within 3%. Its worst points sit on rails that the grid feeds from far, the same rails as
-before (`runs/2026-12-27-top-route-7.rst`), so the margin depends on which cells land there. The next
-top (runs `top-place-7`, `top-cts-8`, `top-grt-11`) has M5 straps every 5.4 um and the SRAM grid's
-halo at 0.5 um, which bring the farthest rail point from a stack from 24.4 to 5.2 um. At global
-route (run `top-grt-11`) it has no overflow, setup -19.7 ps and hold -71.0 ps, the hold misses
-again at the key port's staging, and it has not been detailed-routed.
+Two causes are traced (`runs/2026-12-28-top-route-8.rst`, `runs/2026-12-28-top-route-9.rst`). The
+global route took the upper nets of the feeder's slot trees through one-gcell staircases beside the
+spine (design review D15), so the slot registers clock late: they miss hold from the decomposer and,
+in flat timing, setup into the first tiles. And the tree stage balanced the port registers to their
+own mean, while sign-off holds them to the mean of every register of the clock, 42 to 97 ps earlier
+(design review D16). The route stage now gives clock nets that drive no register double width and
+spacing on M4 to M7, and the tree stage balances toward the clock's mean. Neither fix has reached a
+routed top: the route stage with the rule (run `top-grt-15`) reached setup -0.1 ps and hold +6.0 ps
+on the global route's parasitics with no overflow, but its detailed route met twice the violations
+of run `top-route-8` in its first pass and was stopped unfinished (run `top-route-9`); the tree stage
+with the new balance (run `top-cts-14`) leaves 3 of 1,221 port registers over on placement
+parasitics, at the cost of 2,352 hold buffers in its repair.
+The route stage of that tree with the clock rule (run `top-grt-16`, the flow as committed) was still
+running when these figures were written.
 
-The key port's misses come from the tree builder, which clusters a clock net's registers only above
-200 of them, so each staging entry's 124 registers hung on leaves of 3 to 21 registers (153 ps of
-slew on one). The tree stage now copies each such gate for every 16 registers and moves the gates and
-registers of the `clk` port paths to tree nets that bring them within 8 ps of their mean
-(`runs/2026-12-28-key-port-tree.rst`). On the placement of run `top-place-7` (run `top-cts-13`,
-commit f634501) the port registers land within 28 ps at SS, the staging leaves' worst slew is 36.1 ps
-(120.6 ps before) and hold after the tree stage's repair is -1.2 ps (-42.8 ps before), all on
-placement parasitics. Its route stage takes a slew margin of 40%, from sign-off's ratio of 1.46 to
-the global route's figures. A first try (run `top-grt-12`) had no overflow after its global route,
-but its slew repair on the global route's parasitics ran two hours and was stopped. Run `top-grt-13`
-repairs slew at that margin on placement parasitics first; its own slew repair on the global route's
-parasitics then took 22 minutes, and its later passes were still running at the end of the session.
-No top with this tree has been detailed-routed. Each of the stage's repair passes can be resumed from the database it writes
-(`flow/scripts/route_repair_resume.tcl`).
-
-Flat timing across both levels (the project's own check) passes at SS in both modes (setup +17.0 ps,
-hold +44.3 ps at the boundary) and misses hold at FF by 7.5 ps on 23 endpoints out of
-`u_tile_north_0` into the feeder's north return registers, which the top's own timing through the
-tile's Liberty view passes (-78.0 ps setup and -88.8 ps hold in run `top-route-6`). There the tile's
-fast view puts the clock-to-output arc about 7 ps later than flat timing does, because each view
-arc holds the late arrival without derate (design review D14), so the route stage's repair now
-derates the tiles' arcs early by 0.92 in place of 0.95, in the flow only. The clock-tree
-check passes skew (57.6 ps at SS) and insertion at FF (521.8 ps), and misses insertion at SS:
-751.2 ps on `u_bank_12`'s clock, with the tiles' latest register at 648.5 ps (831.4 ps in run
-`top-route-6`).
+Flat timing across both levels (the project's own check) on `top-route-8` misses setup at SS in func
+by 151.1 ps into `u_tile_south_0` from the late slot registers, passes SS in shift, and misses hold
+at FF by 4.2 ps on 15 endpoints out of the first tiles into the feeder's return registers, in both
+modes. The tile's fast view puts such arcs about 7 ps late (design review D14), so the route stage's
+repair derates the tiles' arcs early by 0.92, in the flow only. The clock-tree check passes skew
+(57.5 ps at SS, 41.4 ps at FF) and insertion at FF (547.6 ps), and misses insertion at SS (801.3 ps,
+the latest register a late slot register; the tiles' latest 655.3 ps). The scan shift simulation
+passes on all eight chains (longest 7,552 flops).
 
 An ECO round on the routed top (`make top-eco`) routes only with the detailed router, since an
 incremental global route from a written database took hours. On `top-route-7` (run `top-eco-4`) its
@@ -107,12 +84,11 @@ run `top-place-4`.
 
 The figures below come from commits 4ff8c3a (coverage and top synthesis of the frozen RTL), 4570a58
 (bench and mutants of the frozen RTL), 1bc5d8c (the tile's layout and sign-off), a40ee22 (the changed
-RTL's bench, coverage, mutants and placement), and, for the routed top of run `top-route-7`, e716e43:
-its flow from the tree stage on (the placement is that of run `top-place-6`, flow of 7042666), its
-sign-off (run `top-signoff-8`) and its own checks, and from the runs named in `runs/`. The top's
-hand-off views are written from `top-route-7` (run `top-views-7`, scripts of e716e43), and the views
-check passes on them (216 clock-to-output and 508 setup arcs at SS). The grid of
-commit aa3bd4c (M5 straps every 5.4 um) has not built a routed top yet.
+RTL's bench, coverage, mutants and placement), and, for the routed top of run `top-route-8`, 89eba49
+(its flow) and 9d8a1f2 (its whole sign-off, run `top-signoff-10`, and its own checks), and from the
+runs named in `runs/`. The top's hand-off views are still those of the previous routed top (run
+`top-views-7`, layout of run `top-route-7`, scripts of e716e43), on which the views check passes
+(216 clock-to-output and 508 setup arcs at SS); no views have been written from `top-route-8`.
 
 ## Targets
 
@@ -124,25 +100,25 @@ commit aa3bd4c (M5 straps every 5.4 um) has not built a routed top yet.
 | Coverage | 90% of lines and branches | top 100% of lines, 98.2% of branches; tile 100% and 100% | `signoff` coverage | met on RTL |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 groups | `signoff run signoff/bru_tile.toml`, run `tile-feed` | met |
 | Placed slack at SS | about 5% of the period (-47 ps or better) at both levels | tile +68.5 ps (run `tile-v2-flat`); top -15.8 ps with the changed RTL (run `top-place-5`; -101.1 ps at the frozen RTL) | placement with the fixed constraints, ideal clocks | met |
-| Clock, setup at SS | 0.938 ns with OCV | tile +14.7 ps (sign-off); top -79.8 ps on 258 endpoints in func, into the SRAMs' write data (shift, TT and FF met); the reset pins' bound passes (design review D11) | sign-off; runs `tile-feed`, `top-route-7` | tile met, top open |
-| Hold at SS and FF | no violation | tile +6.9 ps in both modes at SS, TT and FF; top -4.5 ps at SS on 3 endpoints and -38.3 ps at FF on 150, both modes, all at the key port's staging | sign-off; runs `tile-feed`, `top-route-7` | tile met, top open |
+| Clock, setup at SS | 0.938 ns with OCV | tile +14.7 ps (sign-off); top -43.5 ps on 69 endpoints in func, into the SRAMs' write data (shift, TT and FF met); the reset pins' bound passes (design review D11) | sign-off; runs `tile-feed`, `top-signoff-10` (layout `top-route-8`) | tile met, top open |
+| Hold at SS and FF | no violation | tile +6.9 ps in both modes at SS, TT and FF; top +16.4 ps at SS and -21.7 ps at FF on 38 endpoints, both modes, into the feeder's slot scan inputs | sign-off; runs `tile-feed`, `top-signoff-10` | tile met, top open at FF |
 | Tile utilization | 56% | 55.4% after routing (51.0% at placement) | cell-mix check | met |
 | Tile aspect | about 2.5 : 1 | 2.52 (69.45 x 174.67 um) | floorplan check | met |
-| SLVT share | at most 28% of cells | tile 7.3%; top 24.5% (run `top-route-7`) | cell-mix check | met |
-| Hold buffers | under 10% of cell area | tile 5.61%; top 6.59% (run `top-route-7`) | cell-mix check | met |
+| SLVT share | at most 28% of cells | tile 7.3%; top 24.8% (run `top-route-8`) | cell-mix check | met |
+| Hold buffers | under 10% of cell area | tile 5.61%; top 7.17% (run `top-route-8`) | cell-mix check | met |
 | Re-pairing depth | 8 to 24 entries, nearest 28,000 tile cells | 24 entries (three sets of eight); 16 would need a bubble every round and miss the step goal | plan, section Re-pairing depth | set |
 | Tile cells | estimate 28,000, ceiling 56,000 | 36,362 | tile synthesis | over the estimate, under the ceiling |
 | Top cells | estimate 70,000 (corrected from 16,000 after synthesis of the full design, plan section Floorplan), ceiling 140,000 | 73,731 at synthesis with the changed RTL; 67,249 routed, buffers and ties aside (at most 210,000) | top synthesis, run `top-place-6`; `signoff` size, run `top-route-6` | met |
-| Link pins face each other | zero offset, on track | 7,410 tile pairs and 3,286 row entry pins at 0 nm | link-pin check, run `top-route-7` | met |
+| Link pins face each other | zero offset, on track | 7,410 tile pairs and 3,286 row entry pins at 0 nm | link-pin check, run `top-route-8` | met |
 | Top outline | about 1.6 : 1, keep-out 30 x 30 um | 590 x 364 um (1.62), keep-out clear | floorplan check, run `top-place-3` | met at placement |
 | Channels | at most 10 um | 7.93 um between tiles, 9.91 um between rows | cell-mix check | met |
-| Clock skew and insertion | 100 ps across tiles, 595 ps for every register | skew across all tiles 57.6 ps at SS and 41.5 ps at FF; insertion 751.2 ps at SS (latest `u_bank_12`, the tiles' latest 648.5 ps) and 521.8 ps at FF; tree-stage attempts in `runs/2026-12-27-clock-insertion.rst` and `runs/2026-12-27-clock-spread.rst` | clock-tree check, run `top-route-7` | skew met, insertion open at SS |
-| Flat timing across levels | no violation at SS and FF, both modes | SS passes in both modes (setup +17.0 ps, hold +44.3 ps at the boundary; tile to tile setup +311.2 ps); FF misses hold by 7.5 ps on 23 endpoints out of `u_tile_north_0` into the top, both modes | flat-timing check, run `top-route-7` | open at FF |
-| Scan shift | every chain shifts | tile: 8 segments, longest 746 flops; top: 8 chains through both levels, longest 7,552 flops | scan shift simulation, runs `tile-eco-B`, `top-route-7` | met |
+| Clock skew and insertion | 100 ps across tiles, 595 ps for every register | skew across all tiles 57.5 ps at SS and 41.4 ps at FF; insertion 801.3 ps at SS (latest a feeder slot register, the tiles' latest 655.3 ps) and 547.6 ps at FF; tree-stage attempts in `runs/2026-12-27-clock-insertion.rst` and `runs/2026-12-27-clock-spread.rst` | clock-tree check, run `top-route-8` | skew met, insertion open at SS |
+| Flat timing across levels | no violation at SS and FF, both modes | SS func misses setup by 151.1 ps on 8 endpoints into `u_tile_south_0` and by 54.4 ps on 2 into `u_tile_north_0` (hold +30.4 ps); SS shift passes; FF meets setup and misses hold by 4.2 ps on 15 endpoints out of the first tiles into the top, both modes | flat-timing check, run `top-route-8` | open |
+| Scan shift | every chain shifts | tile: 8 segments, longest 746 flops; top: 8 chains through both levels, longest 7,552 flops | scan shift simulation, runs `tile-eco-B`, `top-route-8` | met |
 | Top global route | no overflow (design review R8) | none after the extra iterations, also with the denser grid (M5 at 38.2% in run `top-grt-11`) and the split clock gates (29.2% of all layers in run `top-grt-12`, before its repair) | runs `top-grt-6`, `top-grt-9`, `top-grt-11`, `top-grt-12`; `runs/trona_bru_congestion.png` (run `top-grt-6`) | met at global route |
-| Static IR drop | 3% a rail (2.5% top, 0.5% tile) | tile 0.32% (VDD) and 0.34% (VSS); top 2.34% on both rails (3.48% and 3.30% in run `top-route-6`), so 2.68% a rail in all | `signoff` ir, runs `tile-feed`, `top-route-7` | met |
-| Top detailed route | no violation, GDS | 0 violations after eight passes (3 h 12 min, 12 threads), GDS merged with the buffered tile | run `top-route-7` | met |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (runs `tile-feed`, `tile-feed-2`); top SIGNOFF FAIL: the whole run on the layout of `top-route-7` (run `top-signoff-8`, commit e716e43) passes 24 groups, DRC, LVS, size and levels among them, leaves slack, clocks and electrical open, and failed ir only on its stale pending row, since removed | `signoff run`, runs `tile-feed`, `top-signoff-8` | open at the top |
+| Static IR drop | 3% a rail (2.5% top, 0.5% tile) | tile 0.32% (VDD) and 0.34% (VSS); top 1.77% (VDD) and 2.34% (VSS), so 2.09% and 2.68% a rail in all | `signoff` ir, runs `tile-feed`, `top-signoff-10` | met |
+| Top detailed route | no violation, GDS | 0 violations after seven passes (4 h 26 min, 12 threads, shared), GDS merged with the buffered tile | run `top-route-8` | met |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (runs `tile-feed`, `tile-feed-2`); top SIGNOFF OPEN: the whole run on the layout of `top-route-8` (run `top-signoff-10`, commit 9d8a1f2) passes 26 groups, DRC, LVS, IR, size and levels among them, and leaves slack and clocks open | `signoff run`, runs `tile-feed`, `top-signoff-10` | open at the top |
 
 ## Verification
 
@@ -204,13 +180,14 @@ a check of each level's hand-off views (LEF and Liberty pins against the netlist
 clock-to-output and setup figures against flat timing at SS). Each was seen to fail on a bad input.
 On the routed tile the cell mix, the scan shift simulation (eight segments, the longest 746 flops)
 and the views check (2,740 clock-to-output arcs within 6.7 ps, 2,986 setup arcs within 0.1 ps) pass.
-On the routed top of run `top-route-7` the link pins, the cell mix (hold buffers 6.59%, SLVT 24.5%),
-the scan shift simulation (eight chains through both levels, the longest 7,552 flops, on sign-off's
-netlists) and the views check (216 clock-to-output and 508 setup arcs within 0.1 ps, views of run
-`top-views-7`) pass. Flat timing passes at SS in both modes and
-misses hold at FF by 7.5 ps on 23 endpoints out of `u_tile_north_0`, and the clock check passes skew
-(57.6 ps) but misses insertion, which it judges on every register of the unit (751.2 ps at SS on
-`u_bank_12`'s clock). The top's Liberty views are written from flat timing with the tiles' netlists;
+On the routed top of run `top-route-8` the link pins, the cell mix (hold buffers 7.17%, SLVT 24.8%)
+and the scan shift simulation (eight chains through both levels, the longest 7,552 flops, on
+sign-off's netlists) pass. Flat timing misses setup at SS in func by 151.1 ps and hold at FF by
+4.2 ps, and the clock check passes skew (57.5 ps at SS) but misses insertion, which it judges on
+every register of the unit (801.3 ps at SS). The views check passes on the views of the previous
+routed top (216 clock-to-output and 508 setup arcs within 0.1 ps, run `top-views-7`); it has not run
+on views of `top-route-8`, which have not been written.
+The top's Liberty views are written from flat timing with the tiles' netlists;
 written from the tiles' views they had missed on 45 arcs. Their clock-to-output tables are set from
 flat timing at the constraints' 10 fF, so the check confirms them at that load only. No SDC limits
 clock-path slew, so no clock-slew script is needed.
