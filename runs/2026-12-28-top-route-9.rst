@@ -125,7 +125,8 @@ With the machine free of the detailed route, the whole sign-off ran on the layou
      - 490.6 mW (435.8 mW of it the SRAMs' stated figures)
    * - DRC, LVS
      - pass
-     - pass (0 markers outside the 18 rules that stock blocks break)
+     - pass (DRC on 437 of the 2,183 windows that the command draws; 229,451 markers in the 18 rules
+       that stock blocks break, not judged)
 
 The lock group had nothing to compare in that checkout, which has no lock folder beside it; the lock
 was compared in the project's own checkout (LOCK PASS). The worst setup path launches from
