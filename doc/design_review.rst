@@ -409,9 +409,9 @@ cover it, or has run and still misses, and then gives the run and its figure.
        for each group of about 16 registers within 60 um. After the tree, the gates and registers of
        the ``clk`` port paths move to tree nets that bring them within 8 ps of their mean
        (``runs/2026-12-28-key-port-tree.rst``).
-     - open: run ``top-cts-13`` on placement parasitics (port registers within 28 ps at SS, staging
-       leaf slew at most 36.1 ps, hold after the tree stage -1.2 ps); sign-off's clock slew, port
-       skew and hold on a routed top with this tree are still to come
+     - run ``top-signoff-10`` on the routed top of run ``top-route-8`` with this tree: no hold miss
+       at the key staging, clock slew at TT 84.1 ps on 2 of 12,129 pins (150.1 ps on 235 before);
+       open: port skew 68.7 ps at SS, traced to the balance's mean (D16)
    * - D14
      - The tile's fast view gives ``ret_out[276]`` 260.1 ps from the clock pin, where flat timing
        finds about 239.8 ps, so the top's own timing passed hold paths out of ``u_tile_north_0`` that
@@ -433,8 +433,10 @@ cover it, or has run and still misses, and then gives the run and its figure.
      - serious
      - Before the global route, every clock net that drives no register gets double width and
        spacing on M4 to M7 (``top_route_prep.tcl``).
-     - open: global route only (run ``top-grt-14a``: 26 nets over 15 ps, worst 33.3 ps); no route
-       stage or detailed route with the rule yet
+     - open: global route only (run ``top-grt-14a``: 26 nets over 15 ps, worst 33.3 ps); a route
+       stage with the rule (run ``top-grt-15``) ends at -0.1 ps setup and +6.0 ps hold on the global
+       route's parasitics, but its detailed route met twice the violations of run ``top-route-8`` in
+       its first pass and was stopped unfinished (run ``top-route-9``)
    * - D16
      - Sign-off holds each register on a ``clk`` port path within 46.9 ps of the mean arrival at every
        register of the clock. The tree stage balanced the port registers to their own mean instead. In
