@@ -122,7 +122,7 @@ With the machine free of the detailed route, the whole sign-off ran on the layou
      - 1.77%, 2.34%
    * - power at the workload
      - 486.6 mW
-     - 490.6 mW (435.8 mW of it the SRAMs' stated figures)
+     - 490.6 mW (435.8 mW of it the tiles and SRAMs, an estimate)
    * - DRC, LVS
      - pass
      - pass (DRC on 437 of the 2,183 windows that the command draws; 229,451 markers in the 18 rules

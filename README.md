@@ -34,8 +34,9 @@ on the pending list:
   12,129 pins.
 
 The static drop is 1.77% on VDD and 2.34% on VSS (limit 2.5% at the top), so 2.09% and 2.68% with the
-tile's 0.32% and 0.34%. The power at the workload is 490.6 mW, of which 435.8 mW are the SRAMs'
-stated figures, so it is an estimate.
+tile's 0.32% and 0.34%. The power at the workload is 490.6 mW, of which 435.8 mW are the macros:
+the eight tiles at the 20.27 mW of their own run and the SRAMs, whose figures come from their
+typical-only models, so the total is an estimate.
 
 Two causes are traced (`runs/2026-12-28-top-route-8.rst`, `runs/2026-12-28-top-route-9.rst`). The
 global route took the upper nets of the feeder's slot trees through one-gcell staircases beside the
