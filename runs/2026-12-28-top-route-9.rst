@@ -209,5 +209,32 @@ The hold buffers sit on paths between the port registers, now earlier, and the r
 free tree that stayed late. Whether the route stage keeps setup and the hold share within their
 limits is judged at its global route (run ``top-grt-16``).
 
-The route stage of this tree (run ``top-grt-16``, the flow as committed, with the clock rule) was
-still running when this record was written.
+Run ``top-grt-16`` is the route stage of this tree as the committed flow runs it, the clock rule on
+979 nets before the first global route, at 3 threads beside the sign-off run (3 h 13 min, 5.5 GB).
+Figures are on placement parasitics before the route and on the global route's parasitics after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold (ps)
+   * - after the step before the route
+     - -49.8
+     - +9.7
+   * - first global route
+     - -151.8
+     - -36.6
+   * - whole route after the first repairs (no overflow, 30.3% of all layers)
+     - -142.6
+     - -29.2
+   * - setup after the whole route (101 endpoints at the start)
+     - -24.0 on 1 (``u_key_buffer/ready``)
+     -
+   * - end of the stage
+     - -24.0 (total -87.7)
+     - +3.6
+
+The worst endpoint is the one that the tree's repair had left at -52.4 ps. ``u_key_buffer/ready``
+drives the ``key_ready`` port, so the balance moved its clock toward the clock's mean, earlier than
+the registers that feed it. The stage's database is kept for a detailed route.

@@ -99,3 +99,4 @@ top-grt-15,trona_bru,route stage of top-grt-13 resumed before its whole route wi
 top-route-9,trona_bru,detailed route of top-grt-15 at 12 threads (stopped after 77 min at 70% of the first pass with 42777 violations; top-route-8 had 19435 at that point),n/a,n/a,n/a,0 (global route),42777 at 70% of the first pass (router),not counted,not counted,2026-12-28-top-route-9.rst
 top-signoff-10,trona_bru,whole sign-off of the layout of top-route-8 at commit 9d8a1f2 (SIGNOFF OPEN; 26 groups pass with drc lvs ir power and levels; slack and clocks open; 95 min at 10 cores),-43.5 (sign-off),-844,-21.7 at FF (sign-off),0,0 (router; DRC clean),14200.2,102101,2026-12-28-top-route-9.rst
 ci-22,project,make test from a clean clone with an empty HOME at commit c70cc42 (pass; 814 s while the route stage of top-grt-16 ran; later commits change docs and records),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
+top-grt-16,trona_bru,route stage of the tree of top-cts-14 as committed (clock rule on 979 nets before the first global route; 3 h 13 min at 3 threads),-24.0 (global route parasitics; u_key_buffer/ready),-87.7,+3.6 (global route parasitics),0 (30.3% of all layers),n/a,not counted,not counted,2026-12-28-top-route-9.rst
