@@ -448,7 +448,8 @@ cover it, or has run and still misses, and then gives the run and its figure.
      - open: tree stage only (run ``top-cts-14``, placement parasitics): 252 port registers over at
        the start, 3 after three passes (670.0 to 763.6 ps against a mean of 719.4 ps); the tree's hold
        repair then inserted 2,352 buffers where run ``top-cts-13`` took 69, and left setup at -52.4 ps
-       on one endpoint (``u_key_buffer/ready``); no routed top with this balance yet
+       on one endpoint (``u_key_buffer/ready``); its route stage (run ``top-grt-16``) ends at -24.0 ps
+       on the same endpoint and +3.6 ps hold on the global route's parasitics; no detailed route yet
    * - A1
      - The interface gives 3 ``reg_clk`` cycles from ``csr_req`` to ``csr_ack`` and 7 for back-to-back
        accesses without saying from which edge they count. After ``csr_ack`` falls the port takes no
