@@ -235,6 +235,17 @@ Figures are on placement parasitics before the route and on the global route's p
      - -24.0 (total -87.7)
      - +3.6
 
-The worst endpoint is the one that the tree's repair had left at -52.4 ps. ``u_key_buffer/ready``
-drives the ``key_ready`` port, so the balance moved its clock toward the clock's mean, earlier than
-the registers that feed it. The stage's database is kept for a detailed route.
+The worst endpoint is the one that the tree's repair had left at -52.4 ps. A probe of the stage's
+last database (global route's parasitics, SS) shows the path::
+
+    key_valid (input, 470 ps after the reference register's clock at 715.8 ps)
+      -> five gates of u_key_buffer -> u_key_buffer/ready D          1501.6 ps
+    u_key_buffer/ready CLK (delaybuf_19_clk to delaybuf_47_clk)       588.2 ps after the edge
+                                                                      -24.0   slack (VIOLATED)
+
+``u_key_buffer/ready`` drives ``key_ready`` and is itself a port register, but its clock lands 128 ps
+before the reference register that the port budgets count from, far outside the balance's 46.9 ps.
+Whether the balance put it there or a later step moved it has not been traced. The same probe finds
+35 of 2,599 clock nets over 15 ps or 60 ps of slew (64 in run ``top-grt-13``, 26 in the trial
+``top-grt-14a``), the worst ``delaybuf_127_clk`` at 84.4 ps and 252.8 ps. The stage's database is
+kept for a detailed route.
