@@ -4,14 +4,15 @@ The routed top with the upper clock rule
 Run ``top-route-8`` missed setup and hold on the feeder's slot registers, whose clocks arrived late
 through upper tree nets that the global route had detoured (design review D15). This record gives
 the route stage and detailed route with the clock rule (runs ``top-grt-15`` and ``top-route-9``),
-the cause of the port skew of run ``top-route-8`` (design review D16), and the tree stage that
-follows from it (run ``top-cts-14``).
+the whole sign-off of run ``top-route-8`` (run ``top-signoff-10``), the cause of its port skew
+(design review D16), and the tree and route stages that follow from it (runs ``top-cts-14`` and
+``top-grt-16``).
 
 Route stage with the rule (run ``top-grt-15``)
 ----------------------------------------------
 
-A route stage from the tree would take about three hours, and a detailed route after it did not
-fit in the same session. So run ``top-grt-15`` resumed the stage of run ``top-grt-13`` from its
+A route stage from the tree takes about three hours, which left no time for a detailed route after
+it on the same day. So run ``top-grt-15`` resumed the stage of run ``top-grt-13`` from its
 database after the second slew pass (``5_1_grt_repair_design_2.odb``), which holds every repair
 before the whole route. A script outside the flow put the rule of ``top_route_prep.tcl`` (double
 width and spacing on M4 to M7) on the 989 clock nets that drive no register, and then ran the
