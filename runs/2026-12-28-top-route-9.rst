@@ -244,9 +244,12 @@ last database (global route's parasitics, SS) shows the path::
     u_key_buffer/ready CLK (delaybuf_19_clk to delaybuf_47_clk)       588.2 ps after the edge
                                                                       -24.0   slack (VIOLATED)
 
-``u_key_buffer/ready`` drives ``key_ready`` and is itself a port register, but its clock lands 128 ps
-before the reference register that the port budgets count from, far outside the balance's 46.9 ps.
-Whether the balance put it there or a later step moved it has not been traced. The same probe finds
+``u_key_buffer/ready`` drives ``key_ready`` and is itself a port register. Its clock pin shares one
+tree net with ``arrived``, ``unit_reset`` and a staging gate copy. By late arrival it lands at
+661.0 ps, 55 ps before the reference register of the port budgets (715.8 ps), and the capture
+check takes its early, derated arrival of 588.2 ps, with no common path to credit. At the tree stage
+the net already sat at 670.3 ps against the clock's mean of 719.4 ps, the early edge of the
+balance's window; why the balance found no better net for these registers has not been traced. The same probe finds
 35 of 2,599 clock nets over 15 ps or 60 ps of slew (64 in run ``top-grt-13``, 26 in the trial
 ``top-grt-14a``), the worst ``delaybuf_127_clk`` at 84.4 ps and 252.8 ps. The stage's database is
 kept for a detailed route.

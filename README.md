@@ -52,8 +52,8 @@ with the new balance (run `top-cts-14`) leaves 3 of 1,221 port registers over on
 parasitics, at the cost of 2,352 hold buffers in its repair.
 The route stage of that tree with the clock rule (run `top-grt-16`, the flow as committed) ends at
 setup -24.0 ps and hold +3.6 ps on the global route's parasitics with no overflow; its worst endpoint
-is the register behind `key_ready`, whose clock lands 128 ps before the port budgets' reference
-register (not yet traced). It has not been detailed-routed.
+is the register behind `key_ready`, whose clock lands 55 ps before the port budgets' reference
+register, which the balance left at the early edge of its window. It has not been detailed-routed.
 
 Flat timing across both levels (the project's own check) on `top-route-8` misses setup at SS in func
 by 151.1 ps into `u_tile_south_0` from the late slot registers, passes SS in shift, and misses hold
