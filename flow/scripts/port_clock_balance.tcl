@@ -22,8 +22,17 @@ proc free_tree {net} {
   }
 }
 
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
 proc pin_arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+proc unit_arrival {clocks} {
+  set arrivals [lmap clock $clocks { pin_arrival $clock }]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
 # PORT REGISTERS
@@ -139,7 +148,7 @@ set taken [dict create]
 # where the first had left 4 (first try of run top-cts-14). So each pass puts back every unit that its move took
 # further from the mean.
 set distance_cost 0.2
-set port_clock [lindex [get_property [get_pins [[[lindex [dict values $port_registers] 0] getInst] getName]/CLK] clocks] 0]
+set port_clock [lindex [get_property [sta_pin [lindex [dict values $port_registers] 0]] clocks] 0]
 foreach pass {1 2 3} {
   set target [clock_mean $port_clock]
   lassign [port_spread $units $target] mean low high count over
@@ -149,8 +158,7 @@ foreach pass {1 2 3} {
   set points [attach_points $block]
   set moved {}
   dict for {head clocks} $units {
-    set arrivals [lmap clock $clocks { pin_arrival $clock }]
-    set unit_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set unit_arrival [unit_arrival $clocks]
     set error [expr {abs($unit_arrival - $target)}]
     if {$error <= $tolerance} continue
     set offset [expr {$unit_arrival - [pin_arrival $head]}]
@@ -177,9 +185,7 @@ foreach pass {1 2 3} {
   set restored 0
   foreach move $moved {
     lassign $move head old_net error
-    set arrivals [lmap clock [dict get $units $head] { pin_arrival $clock }]
-    set unit_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    if {abs($unit_arrival - $target) <= $error} continue
+    if {abs([unit_arrival [dict get $units $head]] - $target) <= $error} continue
     dict incr taken [$head getNet] -1
     $head disconnect
     $head connect $old_net
