@@ -146,12 +146,15 @@ set taken [dict create]
 # so nearer pins are preferred by 0.2 ps a micron, and later passes correct what is left. A third pass widened the
 # spread again, from 28 to 47 ps (run top-cts-12), and toward the clock's mean a second pass left 50 registers over
 # where the first had left 4 (first try of run top-cts-14). So each pass puts back every unit that its move took
-# further from the mean.
+# further from the mean. A move can still land a unit on the far side of the window, as the three registers behind
+# key_ready did in the third pass of run top-cts-14 (50 ps early), so the passes go on until no port register is
+# over the limit, at most six.
 set distance_cost 0.2
 set port_clock [lindex [get_property [sta_pin [lindex [dict values $port_registers] 0]] clocks] 0]
-foreach pass {1 2 3} {
+for {set pass 1} {$pass <= 6} {incr pass} {
   set target [clock_mean $port_clock]
   lassign [port_spread $units $target] mean low high count over
+  if {$over == 0} break
   utl::info FLW 933 [format \
     "pass %d: %d port registers in %d units, %.1f to %.1f ps, mean %.1f ps, clock mean %.1f ps, %d over %s ps" \
     $pass $count [dict size $units] $low $high $mean $target $over $::env(CLOCK_PORT_LIMIT)]
@@ -193,6 +196,15 @@ foreach pass {1 2 3} {
   }
   if {$restored} { estimate_parasitics -placement }
   utl::info FLW 934 "pass $pass: [llength $moved] units moved, $restored of them put back"
+
+  set moved_heads [lmap move $moved { lindex $move 0 }]
+  dict for {head clocks} $units {
+    set offset [expr {[unit_arrival $clocks] - $target}]
+    if {abs($offset) <= $::env(CLOCK_PORT_LIMIT)} continue
+    set state [expr {[lsearch -exact $moved_heads $head] >= 0 ? "moved" : "not moved"}]
+    utl::info FLW 936 [format "pass %d: %s %s at %+.1f ps on %s" \
+      $pass $state [[$head getInst] getName] $offset [[$head getNet] getName]]
+  }
 }
 set target [clock_mean $port_clock]
 lassign [port_spread $units $target] mean low high count over
