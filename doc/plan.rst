@@ -932,7 +932,7 @@ Power
 -----
 
 Sign-off times power at TT with the activity of the bench's workload run (six steps, 13,852 ns). On the
-routed top of run ``top-route-7`` (sign-off run ``top-signoff-8``) it gives 486.6 mW. The SRAMs have a
+routed top of run ``top-route-8`` (sign-off run ``top-signoff-10``) it gives 490.6 mW. The SRAMs have a
 typical view only, so every figure that includes them is an estimate.
 
 .. list-table::
@@ -941,14 +941,14 @@ typical view only, so every figure that includes them is an estimate.
    * - Share
      - Power (mW)
      - Source
-   * - top logic (standard cells outside the tiles: clock 13.9, registers 10.8, logic 26.2)
-     - 50.8
+   * - top logic (standard cells outside the tiles: clock 16.6, registers 10.0, logic 28.3)
+     - 54.8
      - sign-off's instance table and figures
    * - 20 SRAMs of 256x128, by their typical view
      - 62.0
      - same
    * - 12 SRAMs of 256x64 and one of 256x34, by their typical view
-     - 39.7
+     - 39.6
      - same
    * - the SRAM allowance of the specification, 6 mW for each 256x128 and 4 mW for each smaller one
      - 172.0
@@ -959,13 +959,14 @@ typical view only, so every figure that includes them is an estimate.
 
 Sign-off adds the allowance to what the SRAMs' views give, so each SRAM counts about 9 mW (256x128)
 or 7 mW (smaller) in the total and in the drop analysis, against the specification's 6 and 4 mW. The
-drop figures below are therefore on the safe side. The rows add up to sign-off's 486.6 mW within rounding; the
-earlier reading of 334.2 mW as the tiles' share (run ``top-route-6``) took the allowance for part of
-the tiles.
+drop figures below are therefore on the safe side. The rows add up to sign-off's 490.6 mW within
+rounding. Run ``top-route-7`` gave 486.6 mW, with 50.8 mW of top logic (clock 13.9, registers 10.8,
+logic 26.2). The rise of 4.0 mW is mostly clock power, and its cause has not been traced.
 
 The static drop is 0.32% on VDD and 0.34% on VSS in the tile (runs ``tile-feed`` and ``tile-feed-2``)
-against its 0.5% share, and 2.34% on both rails at the top (run ``top-route-7``; 3.48% and 3.30% in run
-``top-route-6``) against its 2.5%, so 2.68% a rail in all.
+against its 0.5% share. At the top it is 1.77% on VDD (at ``u_bank_14``) and 2.34% on VSS (at
+``u_bank_0``) in run ``top-route-8`` against its 2.5% (2.34% on both rails in run ``top-route-7``,
+3.48% and 3.30% in run ``top-route-6``), so 2.09% on VDD and 2.68% on VSS in all, within 3%.
 
 Known risks
 -----------
