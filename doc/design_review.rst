@@ -436,7 +436,9 @@ cover it, or has run and still misses, and then gives the run and its figure.
      - open: global route only (run ``top-grt-14a``: 26 nets over 15 ps, worst 33.3 ps); a route
        stage with the rule (run ``top-grt-15``) ends at -0.1 ps setup and +6.0 ps hold on the global
        route's parasitics, but its detailed route met twice the violations of run ``top-route-8`` in
-       its first pass and was stopped unfinished (run ``top-route-9``)
+       its first pass and was stopped unfinished (run ``top-route-9``); the detailed route of run
+       ``top-grt-16`` clears them (59,978 after the first pass, 10,443 after the second, against
+       32,952 and 4,294 without the rule) but was stopped in its third pass (run ``top-route-10``)
    * - D16
      - Sign-off holds each register on a ``clk`` port path within 46.9 ps of the mean arrival at every
        register of the clock. The tree stage balanced the port registers to their own mean instead. In
@@ -449,7 +451,11 @@ cover it, or has run and still misses, and then gives the run and its figure.
        the start, 3 after three passes (670.0 to 763.6 ps against a mean of 719.4 ps); the tree's hold
        repair then inserted 2,352 buffers where run ``top-cts-13`` took 69, and left setup at -52.4 ps
        on one endpoint (``u_key_buffer/ready``); its route stage (run ``top-grt-16``) ends at -24.0 ps
-       on the same endpoint and +3.6 ps hold on the global route's parasitics; no detailed route yet
+       on the same endpoint and +3.6 ps hold on the global route's parasitics. Those three registers
+       were moved 50 ps early by the third pass, so the passes now go on until none is over (run
+       ``top-cts-15``: 0 over after four passes, setup -7.1 ps), but that tree's hold repair stopped
+       after 36 buffers and its route stage met -173.8 ps hold at the SRAMs' write data after the
+       whole route (run ``top-grt-17``, stopped); no detailed route of a balanced tree has ended yet
    * - A1
      - The interface gives 3 ``reg_clk`` cycles from ``csr_req`` to ``csr_ack`` and 7 for back-to-back
        accesses without saying from which edge they count. After ``csr_ack`` falls the port takes no

@@ -100,3 +100,6 @@ top-route-9,trona_bru,detailed route of top-grt-15 at 12 threads (stopped after 
 top-signoff-10,trona_bru,whole sign-off of the layout of top-route-8 at commit 9d8a1f2 (SIGNOFF OPEN; 26 groups pass with drc lvs ir power and levels; slack and clocks open; 95 min at 10 cores),-43.5 (sign-off),-844,-21.7 at FF (sign-off),0,0 (router; DRC clean),14200.2,102101,2026-12-28-top-route-9.rst
 ci-22,project,make test from a clean clone with an empty HOME at commit c70cc42 (pass; 814 s while the route stage of top-grt-16 ran; later commits change docs and records),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
 top-grt-16,trona_bru,route stage of the tree of top-cts-14 as committed (clock rule on 979 nets before the first global route; 3 h 13 min at 3 threads),-24.0 (global route parasitics; u_key_buffer/ready),-87.7,+3.6 (global route parasitics),0 (30.3% of all layers),n/a,not counted,not counted,2026-12-28-top-route-9.rst
+top-cts-15,trona_bru,tree stage on the placement of top-place-7 with the port balance going on until none is over (0 of 1221 over after four passes; 36 hold buffers; hold repair stopped at -2.0 on u_bank_6 addr_in[7]; 23 min at 2 threads),-7.1 (placement parasitics; u_key_buffer/ready),-7.1,-2.0 (placement parasitics),n/a,n/a,not counted,not counted,2026-12-29-top-cts-15.rst
+top-grt-17,trona_bru,route stage of the tree of top-cts-15 as committed (stopped in the hold repair after the whole route at the end of the session),-182.4 after the whole route (global route parasitics),n/a,-173.8 after the whole route; -119.4 when stopped (SRAM write data),0 (30.2% of all layers),n/a,not counted,not counted,2026-12-29-top-cts-15.rst
+top-route-10,trona_bru,detailed route of top-grt-16 with the upper clock rule at 12 threads (stopped in the third pass after 4 h 45 min; 59978 violations after the first pass and 10443 after the second; top-route-8 had 32952 and 4294),n/a,n/a,n/a,0 (global route),10443 after the second pass (router),not counted,not counted,2026-12-29-top-cts-15.rst
