@@ -110,7 +110,7 @@ Route stage (run ``top-grt-17``, stopped)
 -----------------------------------------
 
 The route stage of that tree, as committed, ran at 3 threads beside the detailed route below and
-was stopped at the end of the session, 4 h 20 min in, during its hold repair after the whole
+was stopped at the end of the session, 4 h 44 min in, during its hold repair after the whole
 route. The figures are OpenSTA's at SS with the flow's parasitics:
 
 .. list-table::
@@ -137,7 +137,7 @@ whole route found 836 endpoints, with the worst on the write data and addresses 
 nearest the spine (``u_bank_6``, ``u_bank_7`` and both key ring macros; -173.7 ps, total
 -71,842 ps), the class that the 2,352 buffers of run ``top-cts-14`` had covered at the tree stage.
 The repair goes slowly, about 25 buffers every 10 iterations, and was at -119.4 ps, total
--48,421 ps, when it was stopped. A route stage
+-31,569 ps, after 790 iterations when it was stopped. A route stage
 that starts this far off will spend its hours on hold buffers at the SRAMs; the tree's hold repair
 should reach the SRAM inputs before the route, which needs the reason why it stopped on one
 address pin. That is the next step, at the tree stage.

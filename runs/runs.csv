@@ -103,3 +103,4 @@ top-grt-16,trona_bru,route stage of the tree of top-cts-14 as committed (clock r
 top-cts-15,trona_bru,tree stage on the placement of top-place-7 with the port balance going on until none is over (0 of 1221 over after four passes; 36 hold buffers; hold repair stopped at -2.0 on u_bank_6 addr_in[7]; 23 min at 2 threads),-7.1 (placement parasitics; u_key_buffer/ready),-7.1,-2.0 (placement parasitics),n/a,n/a,not counted,not counted,2026-12-29-top-cts-15.rst
 top-grt-17,trona_bru,route stage of the tree of top-cts-15 as committed (stopped in the hold repair after the whole route at the end of the session),-182.4 after the whole route (global route parasitics),n/a,-173.8 after the whole route; -119.4 when stopped (SRAM write data),0 (30.2% of all layers),n/a,not counted,not counted,2026-12-29-top-cts-15.rst
 top-route-10,trona_bru,detailed route of top-grt-16 with the upper clock rule at 12 threads (stopped in the third pass after 4 h 45 min; 59978 violations after the first pass and 10443 after the second; top-route-8 had 32952 and 4294),n/a,n/a,n/a,0 (global route),10443 after the second pass (router),not counted,not counted,2026-12-29-top-cts-15.rst
+ci-24,project,make test from a clean clone with an empty HOME at commit 131bbe1 (pass; 964 s while the route stage of top-grt-17 ran; later commits change docs and records),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
