@@ -60,7 +60,7 @@ stage), but that tree's hold repair stopped after 36 buffers, and its route stag
 on the SRAMs' write data after the whole route and was stopped (run `top-grt-17`,
 `runs/2026-12-29-top-cts-15.rst`). A whole `make signoff` of the top from a clean checkout
 (placement, tree, a route stage of about 3 h and a detailed route of 4.5 to 6 h, then about 95 min
-of sign-off) takes longer than one working session here, and has not been run.
+of sign-off) takes more than eight hours on this machine, and has not been run.
 
 Flat timing across both levels (the project's own check) on `top-route-8` misses setup at SS in func
 by 151.1 ps into `u_tile_south_0` from the late slot registers, passes SS in shift, and misses hold
