@@ -43,8 +43,10 @@ Tree stage (run ``top-cts-15``)
 -------------------------------
 
 The tree stage of the committed flow on the placement of run ``top-place-7``, at 2 threads
-(23 min) beside the detailed route below. The balance at that run printed "unmoved" where the
-committed script prints "not moved"; the two do the same otherwise.
+(23 min) beside the detailed route below. The balance at that run labelled a unit "moved" when its
+pass had moved it, even if the move was then put back, and "unmoved" otherwise; the committed script
+labels "moved" only a unit that stays on a new net, and "not moved" otherwise. The three registers
+above stayed moved, and the balance itself is the same.
 
 .. list-table::
    :header-rows: 1

@@ -197,13 +197,15 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   if {$restored} { estimate_parasitics -placement }
   utl::info FLW 934 "pass $pass: [llength $moved] units moved, $restored of them put back"
 
-  set moved_heads [lmap move $moved { lindex $move 0 }]
+  set old_nets [dict create]
+  foreach move $moved { dict set old_nets [lindex $move 0] [lindex $move 1] }
   dict for {head clocks} $units {
-    set offset [expr {[unit_arrival $clocks] - $target}]
-    if {abs($offset) <= $::env(CLOCK_PORT_LIMIT)} continue
-    set state [expr {[lsearch -exact $moved_heads $head] >= 0 ? "moved" : "not moved"}]
+    set drift [expr {[unit_arrival $clocks] - $target}]
+    if {abs($drift) <= $::env(CLOCK_PORT_LIMIT)} continue
+    set state "not moved"
+    if {[dict exists $old_nets $head] && [$head getNet] ne [dict get $old_nets $head]} { set state moved }
     utl::info FLW 936 [format "pass %d: %s %s at %+.1f ps on %s" \
-      $pass $state [[$head getInst] getName] $offset [[$head getNet] getName]]
+      $pass $state [[$head getInst] getName] $drift [[$head getNet] getName]]
   }
 }
 set target [clock_mean $port_clock]
