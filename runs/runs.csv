@@ -104,3 +104,4 @@ top-cts-15,trona_bru,tree stage on the placement of top-place-7 with the port ba
 top-grt-17,trona_bru,route stage of the tree of top-cts-15 as committed (stopped in the hold repair after the whole route at the end of the session),-182.4 after the whole route (global route parasitics),n/a,-173.8 after the whole route; -119.4 when stopped (SRAM write data),0 (30.2% of all layers),n/a,not counted,not counted,2026-12-29-top-cts-15.rst
 top-route-10,trona_bru,detailed route of top-grt-16 with the upper clock rule at 12 threads (stopped in the third pass after 4 h 45 min; 59978 violations after the first pass and 10443 after the second; top-route-8 had 32952 and 4294),n/a,n/a,n/a,0 (global route),10443 after the second pass (router),not counted,not counted,2026-12-29-top-cts-15.rst
 ci-24,project,make test from a clean clone with an empty HOME at commit 131bbe1 (pass; 964 s while the route stage of top-grt-17 ran; later commits change docs and records),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
+ci-25,project,make test from a clean clone with an empty HOME at commit e557dda (pass; 883 s; the machine otherwise idle),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)

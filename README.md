@@ -236,7 +236,7 @@ judges every level (`signoff help`). Only its verdict SIGNOFF PASS means signed 
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing check (14 to 16 minutes on this machine from a clean clone with an empty HOME, runs `ci-22` and `ci-24`): model self-tests, the staging proof, `signoff` lock, design, bench, coverage and mutants at both levels, the tile flow through global placement, `signoff --early` at both levels (run by `.ci/run`) |
+| `make test` | the landing check (14 to 16 minutes on this machine from a clean clone with an empty HOME, runs `ci-22`, `ci-24` and `ci-25`): model self-tests, the staging proof, `signoff` lock, design, bench, coverage and mutants at both levels, the tile flow through global placement, `signoff --early` at both levels (run by `.ci/run`) |
 | `make proof` | the key buffer's staging proof in SBY |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make unit-benches` | the unit benches of the tile, key buffer, decomposer and register port |
