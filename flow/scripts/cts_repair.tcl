@@ -26,10 +26,17 @@ if {[llength $::tile_clocks]} {
 
 # SRAM CLOCKS
 # Each SRAM gets a buffer of its own beside its clock pin, fed from a leaf buffer of registers or clock gates that
-# is fed from its own clock net through buffers alone. Among the leaves within 100 um of the pin it takes the one
-# whose arrival, with the SRAM's buffer, is nearest the registers' mean, so that the SRAMs are clocked with the logic
-# around them; with none that close, it takes the nearest. In run top-cts-1 the SRAMs shared leaves without such a
-# buffer, and their clock pins saw slews of over 1 ns.
+# is fed from its own clock net through buffers alone. Among the leaves within 60 um of the pin that feed fewer than
+# two SRAM buffers, it takes the one whose arrival, with the SRAM's buffer, is nearest the registers' mean, so that
+# the SRAMs are clocked with the logic around them. With none that close it takes the nearest leaf with room, and
+# with none with room the nearest leaf. In run top-cts-1 the SRAMs shared leaves without such a buffer, and their
+# clock pins saw slews of over 1 ns.
+#
+# Before the bound of two, and with a reach of 100 um, nine SRAMs in run top-cts-15 (u_bank_3 to u_bank_7,
+# both key ring SRAMs and two twiddle tables) took the same leaf, delaynet_127_clk, with buffers up to 97 um from its
+# driver. Its wire took 110 ps to the farthest buffer on the first global route of run top-grt-17 and 235 ps after
+# the whole route, so those SRAMs were clocked about 250 ps after the registers at FF and hold at their inputs fell to
+# -173.8 ps.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set leaves {}
@@ -59,15 +66,19 @@ foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -fi
 set target 0.0
 foreach pin $register_pins { set target [expr {$target + [get_property $pin arrival_max_rise]}] }
 set target [expr {$target / [llength $register_pins]}]
-set reach [expr {100 * [$block getDbUnitsPerMicron]}]
+set microns [$block getDbUnitsPerMicron]
+set reach [expr {60 * $microns}]
+set sram_leaf_limit 2
 set sram_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set sram_buffer_delay 20.0
+set leaf_srams [dict create]
 
 foreach {iterm root} $::sram_clocks {
   set sram [$iterm getInst]
   set box [$iterm getBBox]
   set sram_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set sram_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest_full ""
   set nearest ""
   set best ""
   foreach leaf $leaves {
@@ -75,23 +86,31 @@ foreach {iterm root} $::sram_clocks {
     if {$leaf_root ne $root} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $output] }
-    if {$distance > $reach} continue
     set error [expr {abs($arrival + $sram_buffer_delay - $target)}]
-    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $output] }
+    set candidate [list $error $distance $output]
+    if {$nearest_full eq "" || $distance < [lindex $nearest_full 1]} { set nearest_full $candidate }
+    if {[dict exists $leaf_srams [$output getName]] && [dict get $leaf_srams [$output getName]] >= $sram_leaf_limit} continue
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest $candidate }
+    if {$distance > $reach} continue
+    if {$best eq "" || $error < [lindex $best 0]} { set best $candidate }
   }
   if {$best eq ""} { set best $nearest }
+  if {$best eq ""} { set best $nearest_full }
   # A gated clock with few registers gets no buffer of its own, and the SRAM then goes back on that net.
   if {$best eq ""} {
     utl::info FLW 930 "no register leaf of the clock tree for [$sram getName], which stays on [$root getName]"
     $iterm connect $root
     continue
   }
+  lassign $best error distance leaf_net
+  dict incr leaf_srams [$leaf_net getName]
+  utl::info FLW 937 [format "SRAM %s on %s, %.1f um from its driver, %.1f ps from the registers' mean" \
+    [$sram getName] [$leaf_net getName] [expr {double($distance) / $microns}] $error]
   set name [string map {/ _} [$sram getName]]
   set buffer [odb::dbInst_create $block $sram_buffer_master "${name}_clock_buffer"]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [lindex $best 1]
+  [$buffer findITerm A] connect $leaf_net
   set net [odb::dbNet_create $block "${name}_clock"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
