@@ -26,17 +26,20 @@ if {[llength $::tile_clocks]} {
 
 # SRAM CLOCKS
 # Each SRAM gets a buffer of its own beside its clock pin, fed from a leaf buffer of registers or clock gates that
-# is fed from its own clock net through buffers alone. Among the leaves within 60 um of the pin that feed fewer than
-# two SRAM buffers, it takes the one whose arrival, with the SRAM's buffer, is nearest the registers' mean, so that
-# the SRAMs are clocked with the logic around them. With none that close it takes the nearest leaf with room, and
-# with none with room the nearest leaf. In run top-cts-1 the SRAMs shared leaves without such a buffer, and their
+# is fed from its own clock net through buffers alone. Among the leaves within 100 um of the pin that feed fewer than
+# two SRAM buffers, it takes the nearest whose arrival, with the SRAM's buffer, lies within 20 ps of the registers'
+# mean, so that the SRAMs are clocked with the logic around them, and with none that close in time the one nearest
+# the mean. With no leaf within 100 um it takes the nearest leaf with room, and with none with room the nearest leaf.
+# The arrivals are read before the SRAM's buffer is connected and leave out the wire to it, so of the leaves close
+# enough in time the nearest is taken. In run top-cts-1 the SRAMs shared leaves without such a buffer, and their
 # clock pins saw slews of over 1 ns.
 #
-# Before the bound of two, and with a reach of 100 um, nine SRAMs in run top-cts-15 (u_bank_3 to u_bank_7,
-# both key ring SRAMs and two twiddle tables) took the same leaf, delaynet_127_clk, with buffers up to 97 um from its
-# driver. Its wire took 110 ps to the farthest buffer on the first global route of run top-grt-17 and 235 ps after
-# the whole route, so those SRAMs were clocked about 250 ps after the registers at FF and hold at their inputs fell to
-# -173.8 ps.
+# Before the bound of two, nine SRAMs in run top-cts-15 (u_bank_3 to u_bank_7, both key ring SRAMs and two twiddle
+# tables) took the same leaf, delaynet_127_clk, with buffers up to 97 um from its driver. Its wire took 110 ps to the
+# farthest buffer on the first global route of run top-grt-17 and 235 ps after the whole route, so those SRAMs were
+# clocked about 250 ps after the registers at FF and hold at their inputs fell to -173.8 ps. The north row's clock
+# pins face the north edge, 46 um or more from any leaf, so the reach stays at 100 um: at 60 um, u_bank_14 and
+# u_bank_15 fell back to a leaf 191 ps from the mean.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set leaves {}
@@ -67,8 +70,9 @@ set target 0.0
 foreach pin $register_pins { set target [expr {$target + [get_property $pin arrival_max_rise]}] }
 set target [expr {$target / [llength $register_pins]}]
 set microns [$block getDbUnitsPerMicron]
-set reach [expr {60 * $microns}]
+set reach [expr {100 * $microns}]
 set sram_leaf_limit 2
+set sram_leaf_tolerance 20.0
 set sram_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set sram_buffer_delay 20.0
 set leaf_srams [dict create]
@@ -80,6 +84,7 @@ foreach {iterm root} $::sram_clocks {
   set sram_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest_full ""
   set nearest ""
+  set close ""
   set best ""
   foreach leaf $leaves {
     lassign $leaf inst output leaf_root arrival
@@ -92,8 +97,12 @@ foreach {iterm root} $::sram_clocks {
     if {[dict exists $leaf_srams [$output getName]] && [dict get $leaf_srams [$output getName]] >= $sram_leaf_limit} continue
     if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest $candidate }
     if {$distance > $reach} continue
+    if {$error <= $sram_leaf_tolerance} {
+      if {$close eq "" || $distance < [lindex $close 1]} { set close $candidate }
+    }
     if {$best eq "" || $error < [lindex $best 0]} { set best $candidate }
   }
+  if {$close ne ""} { set best $close }
   if {$best eq ""} { set best $nearest }
   if {$best eq ""} { set best $nearest_full }
   # A gated clock with few registers gets no buffer of its own, and the SRAM then goes back on that net.
