@@ -89,10 +89,22 @@ utl::info FLW 965 "$relocated branch buffers moved to the centre of their loads"
 # The tree builder leaves a few registers on nets that also drive branch buffers, at the end of a long wire with no
 # buffer of their own. In run top-route-8 u_feeder/tiles[6].u_path/word_source_data[0] hung 73 um from
 # clkbuf_4_8_0_clk_regs, with 91.3 ps of slew at its clock pin at SS, and sign-off read 84.1 ps at TT against the
-# limit of 60 ps. Each such register more than 30 um from its driver moves to the nearest leaf of its gate tree.
+# limit of 60 ps. Each such register more than 30 um from its driver moves to the nearest leaf of the same tree,
+# the tree being everything below one buffer on the gate's or the port's net. The tree builder's register tree and
+# the one it builds for the tiles both hang on the port's net, and the register tree is later delayed to the tiles'
+# registers, so a register that changed trees would land about 95 ps early.
+proc tree_top {inst} {
+  set top $inst
+  while {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+    set top $inst
+    set inst [driver_of [[$inst findITerm A] getNet]]
+  }
+  return [$top getName]
+}
+
 set leaf_drivers {}
 foreach node $clock_buffers {
-  lassign $node driver gate arrival
+  set driver [lindex $node 0]
   set leaf 1
   set registers 0
   foreach iterm [[output_net $driver] getITerms] {
@@ -103,36 +115,38 @@ foreach node $clock_buffers {
     }
     if {[[$iterm getMTerm] getName] eq "CLK"} { incr registers }
   }
-  if {$leaf && $registers} { lappend leaf_drivers [list $driver $gate] }
+  if {$leaf && $registers} { lappend leaf_drivers [list $driver [tree_top $driver]] }
 }
+
 set register_limit [expr {30 * [$block getDbUnitsPerMicron]}]
 set rehung 0
 foreach node $clock_buffers {
-  lassign $node driver gate arrival
-  set branch 0
+  set driver [lindex $node 0]
+  set branch [output_net $driver]
   set registers {}
-  foreach iterm [[output_net $driver] getITerms] {
+  set buffers 0
+  foreach iterm [$branch getITerms] {
     if {[$iterm isOutputSignal]} continue
     set load [$iterm getInst]
     if {[string match BUF* [[$load getMaster] getName]]} {
-      set branch 1
+      incr buffers
     } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[$load getMaster] getName]]} {
-      lappend registers $iterm
+      if {[distance $driver $load] > $register_limit} { lappend registers $iterm }
     }
   }
-  if {!$branch} continue
+  if {!$buffers || ![llength $registers]} continue
+  set top [tree_top $driver]
   foreach iterm $registers {
-    if {[distance $driver [$iterm getInst]] <= $register_limit} continue
     set best ""
     foreach leaf $leaf_drivers {
-      lassign $leaf candidate candidate_gate
-      if {$candidate_gate ne $gate} continue
+      lassign $leaf candidate candidate_top
+      if {$candidate_top ne $top} continue
       set reach [distance $candidate [$iterm getInst]]
       if {$best eq "" || $reach < [lindex $best 1]} { set best [list $candidate $reach] }
     }
     if {$best eq ""} continue
     utl::info FLW 967 [format "%s moved from %s to %s, %.1f um from its new driver" [[$iterm getInst] getName] \
-      [[output_net $driver] getName] [[output_net [lindex $best 0]] getName] \
+      [$branch getName] [[output_net [lindex $best 0]] getName] \
       [expr {double([lindex $best 1]) / [$block getDbUnitsPerMicron]}]]
     $iterm disconnect
     $iterm connect [output_net [lindex $best 0]]
