@@ -448,14 +448,13 @@ cover it, or has run and still misses, and then gives the run and its figure.
      - The tree stage moves the port gates and registers toward the clock's mean over all of its
        registers, the SRAMs, tiles and clock gates aside (``port_clock_balance.tcl``).
      - open: tree stage only (run ``top-cts-14``, placement parasitics): 252 port registers over at
-       the start, 3 after three passes (670.0 to 763.6 ps against a mean of 719.4 ps); the tree's hold
-       repair then inserted 2,352 buffers where run ``top-cts-13`` took 69, and left setup at -52.4 ps
-       on one endpoint (``u_key_buffer/ready``); its route stage (run ``top-grt-16``) ends at -24.0 ps
+       the start, 3 after three passes (670.0 to 763.6 ps against a mean of 719.4 ps); the tree's
+       repair left setup at -52.4 ps on one endpoint (``u_key_buffer/ready``); its route stage (run ``top-grt-16``) ends at -24.0 ps
        on the same endpoint and +3.6 ps hold on the global route's parasitics. Those three registers
        were moved 50 ps early by the third pass, so the passes now go on until none is over (run
-       ``top-cts-15``: 0 over after four passes, setup -7.1 ps), but that tree's hold repair stopped
-       after 36 buffers and its route stage met -173.8 ps hold at the SRAMs' write data after the
-       whole route (run ``top-grt-17``, stopped); no detailed route of a balanced tree has ended yet
+       ``top-cts-15``: 0 over after four passes, setup -7.1 ps), but its route stage met -173.8 ps hold
+       at the SRAMs' write data after the whole route (run ``top-grt-17``, stopped), where nine SRAMs
+       shared one leaf of the tree (D17); no detailed route of a balanced tree has ended yet
    * - A1
      - The interface gives 3 ``reg_clk`` cycles from ``csr_req`` to ``csr_ack`` and 7 for back-to-back
        accesses without saying from which edge they count. After ``csr_ack`` falls the port takes no

@@ -187,8 +187,7 @@ placement of run ``top-place-7`` with this balance (placement parasitics, late a
      -
 
 A first try without the put-back step ended its second pass with 50 registers over, where its first
-had left 4. With the port registers earlier, the tree's repair worked harder than in run
-``top-cts-13``:
+had left 4. The tree's repair then gave:
 
 .. list-table::
    :header-rows: 1
@@ -199,15 +198,15 @@ had left 4. With the port registers earlier, the tree's repair worked harder tha
    * - setup at SS
      - +0.2 ps
      - -52.4 ps on 1 endpoint (``u_key_buffer/ready``)
-   * - hold buffers inserted
-     - 69
-     - 2,352
+   * - hold cells in ``4_cts.odb`` (instances named ``hold``; RSZ-0032 gives only the last pass, 69
+       and 2,352)
+     - 5,227
+     - 5,421
    * - spread of the free register tree at SS
      - 740.7 to 795.4 ps
      - 670.0 to 813.8 ps
 
-The hold buffers sit on paths between the port registers, now earlier, and the registers of the
-free tree that stayed late. Whether the route stage keeps setup and the hold share within their
+The two trees carry about the same number of hold cells (194 more in this one). Whether the route stage keeps setup and the hold share within their
 limits is judged at its global route (run ``top-grt-16``).
 
 Run ``top-grt-16`` is the route stage of this tree as the committed flow runs it, the clock rule on

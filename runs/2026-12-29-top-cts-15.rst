@@ -93,9 +93,9 @@ The first three passes are the same as those of run ``top-cts-14``. The tree's r
    * - setup (placement parasitics)
      - -52.4 ps on ``u_key_buffer/ready``
      - -7.1 ps on ``u_key_buffer/ready``, 1 endpoint
-   * - hold buffers
-     - 2,352
-     - 36
+   * - hold cells in ``4_cts.odb`` (instances named ``hold``)
+     - 5,421
+     - 5,503
    * - hold at the end of the repair
      - +10.0 ps (the margin)
      - -2.0 ps on ``u_bank_6/u_macro/addr_in[7]``, total -4.3 ps (RSZ-0064)
@@ -103,10 +103,13 @@ The first three passes are the same as those of run ``top-cts-14``. The tree's r
      - 670.0 to 813.8 ps
      - 697.1 to 816.1 ps
 
-The hold repair of run ``top-cts-15`` found 6,799 endpoints within its 10 ps margin and stopped
-after 36 buffers, held on one SRAM address pin that it could not bring to the margin. Run
-``top-cts-14`` brought all of its 6,738 to the margin. So the tree's repair left the hold paths into
-the SRAMs to the route stage this time. Why the repair stopped on that pin was not traced.
+The hold repair of run ``top-cts-15`` found 6,799 endpoints within its 10 ps margin and brought
+all but three to it, ending at -2.0 ps on one SRAM address pin. An earlier reading of this run took
+the count of RSZ-0032 (36 here, 2,352 in run ``top-cts-14``) for the number of hold cells inserted;
+it is the count of the repair's last pass only. A count of the databases' instances gives 5,503 and
+5,421 hold cells, and 5,227 for run ``top-cts-13``, whose RSZ-0032 read 69. So the tree's repair
+did reach the SRAM inputs. Why the route stage then met -173.8 ps at them is traced in
+``2026-12-29-sram-clocks.rst``.
 
 Route stage (run ``top-grt-17``, stopped)
 -----------------------------------------
@@ -137,12 +140,10 @@ route. The figures are OpenSTA's at SS with the flow's parasitics:
 Both global routes ended without overflow (29.7% and 30.2% of all layers). The hold repair after the
 whole route found 836 endpoints, with the worst on the write data and addresses of the SRAMs
 nearest the spine (``u_bank_6``, ``u_bank_7`` and both key ring macros; -173.7 ps, total
--71,842 ps), the class that the 2,352 buffers of run ``top-cts-14`` had covered at the tree stage.
-The repair goes slowly, about 25 buffers every 10 iterations, and was at -119.4 ps, total
--31,569 ps, after 790 iterations when it was stopped. A route stage
-that starts this far off will spend its hours on hold buffers at the SRAMs; the tree's hold repair
-should reach the SRAM inputs before the route, which needs the reason why it stopped on one
-address pin. That is the next step, at the tree stage.
+-71,842 ps). The repair goes slowly, about 25 buffers every 10 iterations, and was at -119.4 ps,
+total -31,569 ps, after 790 iterations when it was stopped. A route stage that starts this far off
+will spend its hours on hold buffers at the SRAMs. The cause, the SRAMs' clock wire rather than the
+tree's hold repair, is traced in ``2026-12-29-sram-clocks.rst``.
 
 Detailed route with the clock rule (run ``top-route-10``, stopped)
 ------------------------------------------------------------------
