@@ -89,22 +89,30 @@ utl::info FLW 965 "$relocated branch buffers moved to the centre of their loads"
 # The tree builder leaves a few registers on nets that also drive branch buffers, at the end of a long wire with no
 # buffer of their own. In run top-route-8 u_feeder/tiles[6].u_path/word_source_data[0] hung 73 um from
 # clkbuf_4_8_0_clk_regs, with 91.3 ps of slew at its clock pin at SS, and sign-off read 84.1 ps at TT against the
-# limit of 60 ps. Each such register more than 30 um from its driver moves to the nearest leaf of the same tree,
-# the tree being everything below one buffer on the gate's or the port's net. The tree builder's register tree and
-# the one it builds for the tiles both hang on the port's net, and the register tree is later delayed to the tiles'
-# registers, so a register that changed trees would land about 95 ps early.
-proc tree_top {inst} {
-  set top $inst
-  while {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
-    set top $inst
-    set inst [driver_of [[$inst findITerm A] getNet]]
+# limit of 60 ps. Each such register more than 30 um from its driver moves to the nearest leaf of its gate tree
+# whose arrival lies within 20 ps of the mean of the leaves below that branch, if that leaf is at most half as far.
+# The register tree and the gates' leaves share one gate tree, and a register that moved to a gate's leaf landed
+# 95 ps early. With no such leaf the register gets a buffer of its own halfway along the wire.
+proc leaves_below {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set children {}
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]]} { lappend children [output_net $load] }
+    }
+    if {![llength $children] && $current ne $net} { lappend leaves [driver_of $current] }
+    lappend pending {*}$children
   }
-  return [$top getName]
+  return $leaves
 }
 
 set leaf_drivers {}
 foreach node $clock_buffers {
-  set driver [lindex $node 0]
+  lassign $node driver gate arrival
   set leaf 1
   set registers 0
   foreach iterm [[output_net $driver] getITerms] {
@@ -115,13 +123,15 @@ foreach node $clock_buffers {
     }
     if {[[$iterm getMTerm] getName] eq "CLK"} { incr registers }
   }
-  if {$leaf && $registers} { lappend leaf_drivers [list $driver [tree_top $driver]] }
+  if {$leaf && $registers} { dict set leaf_drivers [$driver getName] [list $driver $gate $arrival] }
 }
 
 set register_limit [expr {30 * [$block getDbUnitsPerMicron]}]
+set register_buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set register_buffers 0
 set rehung 0
 foreach node $clock_buffers {
-  set driver [lindex $node 0]
+  lassign $node driver gate
   set branch [output_net $driver]
   set registers {}
   set buffers 0
@@ -135,24 +145,51 @@ foreach node $clock_buffers {
     }
   }
   if {!$buffers || ![llength $registers]} continue
-  set top [tree_top $driver]
+  set total 0.0
+  set count 0
+  foreach leaf [leaves_below $branch] {
+    if {![dict exists $leaf_drivers [$leaf getName]]} continue
+    set total [expr {$total + [lindex [dict get $leaf_drivers [$leaf getName]] 2]}]
+    incr count
+  }
+  if {!$count} continue
+  set target [expr {$total / $count}]
   foreach iterm $registers {
     set best ""
-    foreach leaf $leaf_drivers {
-      lassign $leaf candidate candidate_top
-      if {$candidate_top ne $top} continue
+    dict for {name leaf} $leaf_drivers {
+      lassign $leaf candidate candidate_gate candidate_arrival
+      if {$candidate_gate ne $gate || abs($candidate_arrival - $target) > 20.0} continue
       set reach [distance $candidate [$iterm getInst]]
-      if {$best eq "" || $reach < [lindex $best 1]} { set best [list $candidate $reach] }
+      if {$best eq "" || $reach < [lindex $best 1]} { set best [list $candidate $reach $candidate_arrival] }
     }
-    if {$best eq ""} continue
-    utl::info FLW 967 [format "%s moved from %s to %s, %.1f um from its new driver" [[$iterm getInst] getName] \
-      [$branch getName] [[output_net [lindex $best 0]] getName] \
-      [expr {double([lindex $best 1]) / [$block getDbUnitsPerMicron]}]]
+    set register [$iterm getInst]
+    set present [distance $driver $register]
+    if {$best ne "" && 2 * [lindex $best 1] <= $present} {
+      utl::info FLW 967 [format "%s moved from %s to %s, %.1f um from its new driver, %+.1f ps from the branch's leaves" \
+        [$register getName] [$branch getName] [[output_net [lindex $best 0]] getName] \
+        [expr {double([lindex $best 1]) / [$block getDbUnitsPerMicron]}] [expr {[lindex $best 2] - $target}]]
+      $iterm disconnect
+      $iterm connect [output_net [lindex $best 0]]
+      incr rehung
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$register getLocation] register_x register_y
+    incr register_buffers
+    set name "register_clock_buffer_$register_buffers"
+    set buffer [odb::dbInst_create $block $register_buffer_master $name]
+    $buffer setLocation [expr {($driver_x + $register_x) / 2}] [expr {($driver_y + $register_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $branch
+    set net [odb::dbNet_create $block "${name}_out"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
     $iterm disconnect
-    $iterm connect [output_net [lindex $best 0]]
-    incr rehung
+    $iterm connect $net
+    utl::info FLW 967 [format "%s buffered on %s, %.1f um from its driver" [$register getName] [$branch getName] \
+      [expr {double($present) / [$block getDbUnitsPerMicron]}]]
   }
 }
-utl::info FLW 968 "$rehung registers moved from branch nets to a leaf"
+utl::info FLW 968 "$rehung registers moved from branch nets to a leaf, $register_buffers buffered"
 detailed_placement
 
