@@ -37,17 +37,17 @@ source [file join [file dirname [info script]] route_repair_procs.tcl]
 
 # SLEW AND CAPACITANCE
 # A margin of TOP_ROUTE_SLEW_MARGIN percent covers the detailed route's detours.
-route_pass repair_design { slew_repair_pass repair_design }
+route_pass repair_design { slew_repair_pass repair_design -allow_congestion }
 
 # SETUP
 # After the slew repair, the global route's parasitics leave 528 endpoints short at SS, and a pass on the worst
 # endpoint alone ended at -22.4 ps (run top-grt-8a). This pass takes every violating endpoint, without the hold cells.
-route_pass repair_setup { setup_repair_pass repair_setup }
+route_pass repair_setup { setup_repair_pass repair_setup -allow_congestion }
 
 # HOLD
 # In run top-grt-8b this pass inserted about 2,600 delay cells, and the incremental route after their legalization
-# ended with congestion and stopped the stage. The route is let through here, and the whole route at the end gives
-# the overflow that is judged before any detailed route.
+# ended with congestion and stopped the stage. The incremental routes of every pass are let through, as the first
+# route is, and the whole route at the end gives the overflow that is judged before any detailed route.
 route_pass repair_hold { hold_repair_pass repair_hold -allow_congestion }
 
 # SLEW AND CAPACITANCE AGAIN
