@@ -4,7 +4,7 @@ Trona-BRU design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan and
 worked concrete cases through it (findings R1 to R10). A second set of cases, found by reading the
 plan and the requirements, followed (findings S1 to S4). Findings D1 and D2 came from the first
-synthesis and placement runs, D3 to D6 from the first clock-tree and routing runs, and D7 to D16 from
+synthesis and placement runs, D3 to D6 from the first clock-tree and routing runs, and D7 to D18 from
 the later routing and sign-off runs. The architecture changes that followed (row-split banks,
 decomposer stages, digit-pair windows, the parity rule, explicit slots and the key ring) had a second
 review by a reviewer who had only the requirements and the plan (findings V1 to V10). Findings A1
@@ -200,13 +200,11 @@ cover it, or has run and still misses, and then gives the run and its figure.
        (``at_mean_arrival`` in the constraints, as sign-off defines them), so the insertion delay
        cancels. What remains is the skew of the port registers to that mean, which sign-off's clock
        check bounds.
-     - open: ``signoff`` slack and clocks on the routed top of run ``top-route-7``. The port skew is
-       51.5 ps at SS against 46.9 ps (53 of 1,227 port registers, worst
-       ``u_ciphertext_port/queue_0[14]``) and within the limit at TT and FF (109.5 ps at SS in run
-       ``top-route-6``), and the key inputs miss hold at the staging registers by up to 4.5 ps at SS
-       and 38.3 ps at FF. The tree stage now copies the staging entries' gates and balances the port
-       registers to their mean (``runs/2026-12-28-key-port-tree.rst``): within 28 ps at SS on the
-       placement parasitics of run ``top-cts-13``, not yet routed
+     - open: ``signoff`` clocks on the routed top of run ``top-route-8`` (run ``top-signoff-10``):
+       port skew 68.7 ps at SS, 59.7 ps at TT and 55.2 ps at FF against 46.9 ps, traced to the
+       balance's reference (D16); the key inputs meet hold there. Run ``top-route-7`` had 51.5 ps at
+       SS and hold misses of up to 38.3 ps at FF at the staging registers, which the gate copies
+       removed (``runs/2026-12-28-key-port-tree.rst``)
    * - V4
      - A table load at full rate brings two table words a cycle, but each twiddle macro writes one a
        cycle, and nothing seems to hold the other 128 words.
@@ -455,6 +453,26 @@ cover it, or has run and still misses, and then gives the run and its figure.
        ``top-cts-15``: 0 over after four passes, setup -7.1 ps), but its route stage met -173.8 ps hold
        at the SRAMs' write data after the whole route (run ``top-grt-17``, stopped), where nine SRAMs
        shared one leaf of the tree (D17); no detailed route of a balanced tree has ended yet
+   * - D17
+     - Each SRAM's clock buffer took the leaf within 100 um whose arrival was nearest the registers'
+       mean, with no bound on how many took one leaf. Nine SRAMs hung on ``delaynet_127_clk``, up to
+       97 um from its driver, and after the whole route of run ``top-grt-17`` its wire took 234.9 ps
+       to ``u_bank_6``'s buffer, so hold at the SRAMs' write data and addresses was -173.8 ps at FF.
+     - serious
+     - A leaf feeds at most two SRAM buffers, and an SRAM takes the nearest leaf within 100 um whose
+       arrival lies within 20 ps of the mean, or else the one nearest the mean (``cts_repair.tcl``,
+       ``runs/2026-12-29-sram-clocks.rst``).
+     - open: route stage of run ``top-grt-19`` (tree of run ``top-cts-16``; its first start, run
+       ``top-grt-18``, stopped on overflow of its first global route)
+   * - D18
+     - The tree builder leaves some registers on nets that also drive branch buffers. In run
+       ``top-route-8`` ``u_feeder/tiles[6].u_path/word_source_data[0]`` hung 73 um from
+       ``clkbuf_4_8_0_clk_regs``, and sign-off read 84.1 ps of clock slew at TT against 60 ps.
+     - moderate
+     - A register more than 30 um from its branch buffer moves to a leaf of the same arrival that is
+       at most half as far, or else gets a clock buffer halfway along the wire
+       (``cts_far_loads.tcl``).
+     - open: sign-off of a routed top with this tree
    * - A1
      - The interface gives 3 ``reg_clk`` cycles from ``csr_req`` to ``csr_ack`` and 7 for back-to-back
        accesses without saying from which edge they count. After ``csr_ack`` falls the port takes no

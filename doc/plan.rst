@@ -905,18 +905,25 @@ Clock tree and power
   then along it with balanced taps to the eight tile clock pins. Each tile's clock pin is mid-edge on
   the side that faces the row channel.
 * We plan about 280 ps inside the tile and 300 ps from the port to a tile's pin, against the 595 ps
-  insertion target, with a skew of 100 ps or less across all tiles. SRAM clock pins join the register
-  tree after clock-tree synthesis.
+  insertion target, with a skew of 100 ps or less across all tiles.
+* SRAM clock pins join the register tree after clock-tree synthesis. Each SRAM gets a buffer beside
+  its clock pin, fed from a leaf of the register tree within 100 um whose arrival lies within 20 ps
+  of the registers' mean, the nearest such leaf, and no leaf feeds more than two SRAMs. A leaf shared
+  by nine SRAMs up to 97 um away clocked them about 250 ps late at FF after one global route (run
+  ``top-grt-17``, ``runs/2026-12-29-sram-clocks.rst``).
+* A register that the tree builder leaves more than 30 um from a branch buffer moves to a nearby
+  leaf of the same arrival, or else gets a buffer of its own halfway along the wire.
 * The tree builder clusters a clock net's sinks only above 200 of them. Below that its branch
   buffers drive the registers directly, and in run ``top-route-7`` one key staging entry's 124
   registers came out on leaves of 3 to 21 registers, one at 153 ps of slew. So before the tree is
   built, every clock gate with at most 200 registers spread over more than 50 um is copied, one
   copy for each group of about 16 registers within 60 um of half-perimeter, placed at the group's
   centre with the same enable (``clock_gate_split.tcl``).
-* The port budgets count from the mean clock arrival of the port registers, and each of them must
-  lie within 5% of the period (46.9 ps) of that mean. Once the tree is built, each gate or lone
-  register on a ``clk`` port path that lies more than 8 ps from the mean moves to the net of the
-  ungated tree, within 80 um, that brings it nearest the mean (``port_clock_balance.tcl``). This
+* The port budgets count from the mean clock arrival of all of the clock's registers, and each port
+  register must lie within 5% of the period (46.9 ps) of that mean. Once the tree is built, each gate
+  or lone register on a ``clk`` port path that lies more than 8 ps from the mean moves to the net of
+  the ungated tree, within 80 um, that brings it nearest the mean, in passes until none is over
+  (``port_clock_balance.tcl``). This
   also brings the eight staging entries that share each key input to one arrival, which hold repair
   needs, since one buffer serves all eight.
 * Tile grid: rails on M1 and M2, straps on M5 and M6, power pins on M6. Top grid: rails in the

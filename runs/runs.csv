@@ -94,14 +94,16 @@ top-signoff-9,trona_bru,sign-off groups parasitics slack clocks electrical on to
 top-grt-14a,trona_bru,global route only of the last netlist of top-grt-13 with double width and spacing on 989 upper clock nets and clock nets on M4 to M7 (26 clock nets over 15 ps or 60 ps; worst 33.3 ps),-124.6 (global route parasitics without repair),n/a,-16.0,0 (30.2%),n/a,not counted,not counted,2026-12-28-top-route-8.rst
 top-grt-14b,trona_bru,global route only of the same netlist with clock nets on M4 to M7 and no rule (56 clock nets over; worst 103.2 ps),-95.9 (global route parasitics without repair),n/a,-71.0,0 (29.8%),n/a,not counted,not counted,2026-12-28-top-route-8.rst
 ci-21,project,make test from a clean clone with an empty HOME at commit ef7469d (pass; 1106 s; the later commit changes the design review and one comment),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
-top-cts-14,trona_bru,tree stage on the placement of top-place-7 with the port registers balanced toward the clock's mean in three passes that put back worse moves (3 of 1221 over at the tree stage; 2352 hold buffers; a first try without the put-back step left 50 over),-52.4 (placement parasitics; u_key_buffer/ready),n/a,+10.0,n/a,n/a,not counted,not counted,2026-12-28-top-route-9.rst
+top-cts-14,trona_bru,tree stage on the placement of top-place-7 with the port registers balanced toward the clock's mean in three passes that put back worse moves (3 of 1221 over at the tree stage; 5421 hold cells; a first try without the put-back step left 50 over),-52.4 (placement parasitics; u_key_buffer/ready),n/a,+10.0,n/a,n/a,not counted,not counted,2026-12-28-top-route-9.rst
 top-grt-15,trona_bru,route stage of top-grt-13 resumed before its whole route with the upper clock rule on 989 clock nets (8 threads; 63 min),-0.1 (global route parasitics),-0.1,+6.0 (global route parasitics),0 (30.1% of all layers),n/a,not counted,not counted,2026-12-28-top-route-9.rst
 top-route-9,trona_bru,detailed route of top-grt-15 at 12 threads (stopped after 77 min at 70% of the first pass with 42777 violations; top-route-8 had 19435 at that point),n/a,n/a,n/a,0 (global route),42777 at 70% of the first pass (router),not counted,not counted,2026-12-28-top-route-9.rst
 top-signoff-10,trona_bru,whole sign-off of the layout of top-route-8 at commit 9d8a1f2 (SIGNOFF OPEN; 26 groups pass with drc lvs ir power and levels; slack and clocks open; 95 min at 10 cores),-43.5 (sign-off),-844,-21.7 at FF (sign-off),0,0 (router; DRC clean),14200.2,102101,2026-12-28-top-route-9.rst
 ci-22,project,make test from a clean clone with an empty HOME at commit c70cc42 (pass; 814 s while the route stage of top-grt-16 ran; later commits change docs and records),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
 top-grt-16,trona_bru,route stage of the tree of top-cts-14 as committed (clock rule on 979 nets before the first global route; 3 h 13 min at 3 threads),-24.0 (global route parasitics; u_key_buffer/ready),-87.7,+3.6 (global route parasitics),0 (30.3% of all layers),n/a,not counted,not counted,2026-12-28-top-route-9.rst
-top-cts-15,trona_bru,tree stage on the placement of top-place-7 with the port balance going on until none is over (0 of 1221 over after four passes; 36 hold buffers; hold repair stopped at -2.0 on u_bank_6 addr_in[7]; 23 min at 2 threads),-7.1 (placement parasitics; u_key_buffer/ready),-7.1,-2.0 (placement parasitics),n/a,n/a,not counted,not counted,2026-12-29-top-cts-15.rst
+top-cts-15,trona_bru,tree stage on the placement of top-place-7 with the port balance going on until none is over (0 of 1221 over after four passes; 5503 hold cells; hold repair ended at -2.0 on u_bank_6 addr_in[7]; 23 min at 2 threads),-7.1 (placement parasitics; u_key_buffer/ready),-7.1,-2.0 (placement parasitics),n/a,n/a,not counted,not counted,2026-12-29-top-cts-15.rst
 top-grt-17,trona_bru,route stage of the tree of top-cts-15 as committed (stopped in the hold repair after the whole route at the end of the session),-182.4 after the whole route (global route parasitics),n/a,-173.8 after the whole route; -119.4 when stopped (SRAM write data),0 (30.2% of all layers),n/a,not counted,not counted,2026-12-29-top-cts-15.rst
 top-route-10,trona_bru,detailed route of top-grt-16 with the upper clock rule at 12 threads (stopped in the third pass after 4 h 45 min; 59978 violations after the first pass and 10443 after the second; top-route-8 had 32952 and 4294),n/a,n/a,n/a,0 (global route),10443 after the second pass (router),not counted,not counted,2026-12-29-top-cts-15.rst
 ci-24,project,make test from a clean clone with an empty HOME at commit 131bbe1 (pass; 964 s while the route stage of top-grt-17 ran; later commits change docs and records),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
 ci-25,project,make test from a clean clone with an empty HOME at commit e557dda (pass; 883 s; the machine otherwise idle),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
+top-cts-16,trona_bru,tree stage on the placement of top-place-7 with at most two SRAMs a leaf within 20 ps of the mean and registers moved off branch nets (2 moved and 1 buffered; 0 of 1221 port registers over; 5339 hold cells; 16 min at 4 threads),-7.1 (placement parasitics; u_key_buffer/ready),-7.1,+4.3 (placement parasitics; u_bank_12 wd_in[91]),n/a,n/a,not counted,not counted,2026-12-29-sram-clocks.rst
+top-grt-18,trona_bru,route stage of the tree of top-cts-16 (4 threads; stopped by GRT-0116 at the end of its first global route),-1.8 at the end of the preparation (placement parasitics),n/a,+9.8 at the end of the preparation (placement parasitics),50 after the first global route (31.5% of all layers; four gcells beside the spine),n/a,not counted,not counted,2026-12-29-sram-clocks.rst
