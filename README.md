@@ -49,16 +49,21 @@ routed top: the route stage with the rule (run `top-grt-15`) reached setup -0.1 
 on the global route's parasitics with no overflow, but its detailed route met twice the violations
 of run `top-route-8` in its first pass and was stopped unfinished (run `top-route-9`); the tree stage
 with the new balance (run `top-cts-14`) leaves 3 of 1,221 port registers over on placement
-parasitics, at the cost of 2,352 hold buffers in its repair.
+parasitics.
 The route stage of that tree with the clock rule (run `top-grt-16`) ends at setup -24.0 ps and hold
 +3.6 ps on the global route's parasitics with no overflow; its worst endpoint is the register behind
 `key_ready`, whose clock the balance's third pass had moved 50 ps early. Its detailed route (run
 `top-route-10`) clears the rule's extra violations (10,443 after the second pass against 4,294
 without the rule) but runs about 6 h, and was stopped in its third pass. The balance now goes on
 until no port register is over (run `top-cts-15`: 0 of 1,221 over, setup -7.1 ps at the tree
-stage), but that tree's hold repair stopped after 36 buffers, and its route stage met -173.8 ps hold
-on the SRAMs' write data after the whole route and was stopped (run `top-grt-17`,
-`runs/2026-12-29-top-cts-15.rst`). A whole `make signoff` of the top from a clean checkout
+stage), but its route stage met -173.8 ps hold on the SRAMs' write data after the whole route and
+was stopped (run `top-grt-17`). The cause was the SRAMs' clocks: nine SRAMs hung on one leaf of the
+tree up to 97 um from its driver, whose wire took 235 ps after that route (design review D17,
+`runs/2026-12-29-sram-clocks.rst`). A leaf now feeds at most two SRAMs, each taking a near leaf
+within 20 ps of the registers' mean, and a register left far from a branch buffer (the clock slew
+at TT) moves to a leaf or gets a buffer of its own (D18). The tree with both fixes (run `top-cts-16`)
+ends at -7.1 ps setup and +4.3 ps hold on placement parasitics with no port register over.
+ROUTE_STAGE_STATUS A whole `make signoff` of the top from a clean checkout
 (placement, tree, a route stage of about 3 h and a detailed route of 4.5 to 6 h, then about 95 min
 of sign-off) takes more than eight hours on this machine, and has not been run.
 
