@@ -326,8 +326,9 @@ Resets, specifies what each one clears and keeps.
   held in reset drives ``key_ready`` low, and the key source must leave it out of the ANDed ready.
 * ``test_mode`` bypasses both synchronizers, so in shift the reset pins act at once and are timed
   as ordinary inputs.
-* In func each reset pin is bounded to 938 ps from the pin to its synchronizer. The routed top
-  misses that bound on ``rst_n`` by 636.5 ps (design review D11, open).
+* In func each reset pin takes an input delay of 0 from its clock's edge at the pin and has no port
+  budget. It is bounded to 938 ps from the pin to its synchronizer, and the routed top meets that
+  bound (design review D11).
 
 Key stream across 32 units
 --------------------------
@@ -343,11 +344,15 @@ that drives ``key_valid`` and ``key_data`` to all of them.
 * The first beat of a key pass or a table load carries the start marker in bit 63. Bit 127 of that
   beat is 0 for a key pass and 1 for a table load. Both bits are 0 in every other beat.
 * A key pass is ``STEPS`` x 3,072 beats, and every unit on the stream must hold the same ``STEPS``.
-  A step takes 3,692 cycles and 3,072 beats when the source keeps up, so the key port is 83% busy.
+  A step takes 3,692 cycles and 3,072 beats, so the key port is 83% busy, from a source that sends
+  in cycle t whenever the AND was high in cycle t - k, for one fixed k from 1 to 4. A source that
+  sends whenever the AND was high in any of the four cycles before also keeps up, and its steps take
+  3,688 to 3,692 cycles.
 * A table load is 128 beats and writes all eight twiddle tables of a unit. A unit takes it only if
-  its ``STATUS.BUSY`` is low while the marker is on the port, and drops it otherwise. ``key_ready``
-  holds a source to one table beat every two cycles, so a load takes at least 256 cycles. After a
-  core reset a table load must complete before the first key pass.
+  its ``STATUS.BUSY`` is low while the marker is on the port, and drops it otherwise. After the
+  first beats, which the staging queue takes at full rate, ``key_ready`` holds a source to one table
+  beat every two cycles. After a core reset a key pass must not start before a table load,
+  though its marker may follow the last beat of that load at once.
 * Each unit samples ``CONTROL.JOIN`` at every key-pass marker. With ``JOIN`` at 1 it joins the
   pass, and if no ciphertext has been loaded yet its buffer fills, its ``key_ready`` falls and the
   whole stream stalls until the ciphertext arrives. With ``JOIN`` at 0 it drops the whole pass and
@@ -445,13 +450,21 @@ BUFx2_ASAP7_75t_R and every output is loaded with 10 fF. The uncertainty is 30 p
      - ``reg_clk``
      - 2,250 and 0
      - 4,000 and 0
-   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` in, ``scan_out`` out
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:1]`` in, ``scan_out`` out
      - ``clk``
      - 470 and 0
      - 4,000 and 0
+   * - ``scan_in[0]`` in
+     - ``reg_clk`` (chain 0 enters at a register-port flop)
+     - 470 and 0
+     - 4,000 and 0, from ``reg_clk``
+   * - ``rst_n`` in
+     - ``clk``
+     - none (section Resets)
+     - 4,000 and 0
    * - ``reg_rst_n`` in
      - ``reg_clk``
-     - 470 and 0
+     - none (section Resets)
      - 4,000 and 0
 
 In func the paths between the two clocks are bounded to one core period (938 ps) and have no hold

@@ -152,7 +152,8 @@ Streams
 -------
 
 Every stream transfers a beat in each cycle in which its valid and ready are both high. A beat that
-is presented with valid high must stay unchanged until it is taken.
+is presented with valid high must stay unchanged until it is taken or until a core reset takes
+effect.
 
 Key stream
 ^^^^^^^^^^
@@ -181,16 +182,20 @@ A table load holds the quarter-wave twiddle table in 128 beats. Beat b carries t
 whose bits 63:62 are 0). Table word w holds T[w] in bits 29:0 and T[512 - w] in bits 61:32, with
 T[w] = floor(2^28 cos(pi w / 1024) + 0.5). A load writes all eight tables.
 
-The unit takes a table load if ``STATUS.BUSY`` is low in the cycle in which its marker is on the port,
-and drops the whole load otherwise, because the tables are in use. A dropped load leaves the tables
-and ``STATUS.TABLE_VALID`` unchanged. A load that is taken sets ``TABLE_VALID`` once its last word is
+The unit takes a table load if ``STATUS.BUSY`` is low in the cycle in which its marker is on the
+port, and drops the whole load otherwise, because the tables are in use. A marker in the cycle right
+after the transfer of the last ciphertext-out beat is therefore dropped, and one in the cycle after
+that is taken (section One bootstrapping). A dropped load leaves the tables and
+``STATUS.TABLE_VALID`` unchanged. A load that is taken sets ``TABLE_VALID`` once its last word is
 written, and ``TABLE_VALID`` stays set through any later load. Note that while the unit is taking a
 key pass or a table load it counts every beat as part of it, so a marker inside one is not seen.
-A key pass must not start before a table load has completed after a core reset.
+After a core reset a key pass must not start before a table load, though its marker may follow the
+last beat of that load at once.
 
-The tables take one word a cycle, so the unit takes a table beat every two cycles. Beats that arrive
-faster wait in the key buffer's staging queue, and ``key_ready`` falls before it fills, so a source that
-follows ``key_ready`` is held to one beat every two cycles and a load takes at least 256 cycles.
+The tables take one word a cycle, so they use a table beat every two cycles and take 256 cycles to
+write a load. Beats that arrive faster wait in the key buffer's staging queue, which takes the first
+beats at full rate, and ``key_ready`` falls before it fills. After those first beats a source that
+follows ``key_ready`` is held to one beat every two cycles.
 
 Unlike the other streams, the key stream has no transfer handshake: the unit takes a beat in every
 cycle in which ``key_valid`` is high while it is out of reset, and never refuses one. ``key_ready``
@@ -258,13 +263,17 @@ One bootstrapping
 ^^^^^^^^^^^^^^^^^
 
 For each step n the unit forms D = X^a[n] ACC - ACC, splits D into six digit polynomials, transforms
-them, multiplies them by the step's key spectra and adds the rounded inverse transform into ACC.
-The reference model fixes every bit of this. A step takes a fixed number of cycles when the key
-stream keeps up, whatever the mask coefficient and the data. ``STATUS.BUSY`` is high from the first
-step until the last ciphertext-out beat has been taken. A joined pass that waits for its ciphertext
-shows ``JOINED`` without ``BUSY``. ``JOINED`` falls once the pass's last key beat has been taken.
-``STEP`` and ``STEP_CYCLES`` keep their last values after a bootstrapping. ``STEP_CYCLES`` is
-written at the start of every step from step 1 on, so its first value covers step 0.
+them, multiplies them by the step's key spectra and adds the rounded inverse transform into ACC. The
+reference model fixes every bit of this. A step takes a fixed number of cycles when the key stream
+keeps up at a fixed lag, whatever the mask coefficient and the data (Trona-BRU integration notes,
+section Key stream across 32 units). ``STATUS.BUSY`` is high from the first step until the last
+ciphertext-out beat has been taken, and low from the second cycle after the one in which that beat
+is transferred. A joined pass that waits for its ciphertext shows ``JOINED`` without ``BUSY``.
+``JOINED`` falls once the pass's last key beat has been taken. ``STEP`` and ``STEP_CYCLES`` keep
+their last values after a bootstrapping. ``STEP_CYCLES`` is written at the start of every step from
+step 1 on, so its first value covers step 0, and once more when the closing add-back pass after the
+last step starts, so its last value covers the last step. With ``STEPS`` = 1 it is written only
+then.
 
 Registers
 ---------
@@ -297,7 +306,8 @@ acknowledged. Fields not listed read 0.
      - 0
      - bit 0 ``BUSY``, bit 1 ``LOADED`` (a ciphertext is loaded and waits for a pass), bit 2
        ``JOINED`` (the unit is in a key pass), bit 3 ``TABLE_VALID``, bit 4 ``OUT_PENDING``
-       (ciphertext-out beats remain)
+       (set from the end of the bootstrapping, before the first ciphertext-out beat, until the last
+       beat has been taken)
    * - 0x000C
      - ``STEP``
      - RO
@@ -307,12 +317,14 @@ acknowledged. Fields not listed read 0.
      - ``STEP_CYCLES``
      - RO
      - 0
-     - Cycles from the start of the last completed step to the start of the next, bits 15:0
+     - Cycles from the start of the last completed step to the start of the next, bits 15:0,
+       saturating at 65,535
    * - 0x0014
      - ``DONE_COUNT``
      - RO
      - 0
-     - Ciphertexts completed since the core reset
+     - Ciphertexts completed since the core reset, each counted when its last ciphertext-out beat
+       has been taken
    * - 0x0018
      - ``STEPS``
      - RW
@@ -358,11 +370,16 @@ before its ``csr_ack`` withdraws the request without an acknowledge, though the 
 performed it.
 
 The request and the acknowledge each reach the other clock through a two-flop synchronizer, and the
-core answers a synchronized request one ``clk`` cycle after it arrives. ``clk`` must run at least three
-times as fast as ``reg_clk``. The port takes a request at the first rising edge of ``reg_clk`` that
-sees ``csr_req`` high once the acknowledge of the previous access has cleared. For an access that the
-core serves at once (a ``TABLE_DATA_LO`` read can wait), the handshake then runs as follows, counted in
-rising edges of ``reg_clk``:
+core answers a synchronized request one ``clk`` cycle after it arrives. ``clk`` must run at least
+three times as fast as ``reg_clk``. ``reg_clk`` may stop between and during accesses, though it must
+run while ``reg_rst_n`` is asserted. The port takes a request at the first rising edge of
+``reg_clk`` that sees ``csr_req`` high once the acknowledge of the previous access has cleared, and
+at the earliest at the third edge after the edge that saw ``csr_req`` low. The wait applies after a
+withdrawn request too, because an acknowledge that the core raised just before the request ended
+(for an access that was withdrawn, or repeated after a core reset) can still be on its way through
+the core and the two synchronizer stages. For an access that the core serves at once (a
+``TABLE_DATA_LO`` read can wait), the handshake then runs as follows, counted in rising edges of
+``reg_clk``:
 
 * ``csr_ack`` rises at the third edge after the one that took the request.
 * ``csr_ack`` falls at the first edge that sees ``csr_req`` low.
@@ -433,9 +450,10 @@ tile, and the handshake synchronizers.
 While ``rst_n`` is asserted (from two cycles after the pin falls), ``key_ready``, ``ct_in_ready``
 and ``ct_out_valid`` are 0, beats on the key and ciphertext streams are not taken, and register
 accesses are not served. They stay 0 for one cycle more while the units' own copies of the reset
-fall, so ``key_ready`` and ``ct_in_ready`` rise in the first cycle after the units leave reset, three
-cycles after the pin rises. A register access that is pending when the core reset ends is served
-then.
+fall, so ``key_ready`` and ``ct_in_ready`` rise in the first cycle after the units leave reset,
+three cycles after the pin rises. The unit takes key and ciphertext beats from the cycle in which
+these outputs rise, and a source may count the unit as held in reset until then. A register access
+that is pending when the core reset ends is served then.
 
 A ``reg_rst_n`` reset alone leaves the core running. A write whose request the core has already seen
 is performed even if the register port is reset before its acknowledge, and a request that the core
