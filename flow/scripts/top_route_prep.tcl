@@ -1,14 +1,17 @@
 # The top's step before its global route: the layer adjustments of both levels, then timing repair in this session.
 source [file join [file dirname [info script]] route_layers.tcl]
 
-# INCREMENTAL ROUTES
-# The flow's own stage ends an incremental route after the first global route without -allow_congestion, so the
-# overflow that the first route let through stopped the stage there (run top-grt-19). Every incremental route of
-# this session lets congestion through, as the first route does.
+# CONGESTION GATE
+# The first global route and the incremental routes of the repairs before the whole route only give the repairs
+# their parasitics, so they let congestion through, the flow's own incremental route after the first route among
+# them. The whole route sets ::route_overflow_judged, and from then on every route is one that the detailed route
+# takes, so a route that ends with overflow stops the stage (GRT-0116).
 if {![llength [info procs tool_global_route]]} {
   rename global_route tool_global_route
   proc global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} { lappend args -allow_congestion }
+    if {![info exists ::route_overflow_judged] && "-start_incremental" ni $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
     uplevel 1 [list tool_global_route {*}$args]
   }
 }

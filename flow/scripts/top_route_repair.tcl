@@ -46,8 +46,8 @@ route_pass repair_setup { setup_repair_pass repair_setup -allow_congestion }
 
 # HOLD
 # In run top-grt-8b this pass inserted about 2,600 delay cells, and the incremental route after their legalization
-# ended with congestion and stopped the stage. The incremental routes of every pass are let through, as the first
-# route is, and the whole route at the end gives the overflow that is judged before any detailed route.
+# ended with congestion and stopped the stage. The incremental routes of the passes before the whole route are let
+# through, as the first route is.
 route_pass repair_hold { hold_repair_pass repair_hold -allow_congestion }
 
 # SLEW AND CAPACITANCE AGAIN
@@ -56,9 +56,11 @@ route_pass repair_design_2 { slew_repair_pass repair_design_2 -allow_congestion 
 
 # WHOLE ROUTE
 # The incremental route leaves the congestion that it meets beside the changed nets (run top-grt-8c ended there), so
-# the repaired netlist is routed once more as a whole, with the stage's own rip-up iterations.
+# the repaired netlist is routed once more as a whole, with the stage's own rip-up iterations. This is the route that
+# the detailed route takes, so it and every route after it stop the stage if they end with overflow.
+set ::route_overflow_judged 1
 route_pass whole {
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 1

@@ -7,21 +7,20 @@
 # most through a hold cell that the hold pass had placed when that path still had setup slack.
 #
 # So the repairs run once more on the whole route's parasitics, in the same order, with incremental routes only,
-# and no whole route follows. The incremental routes may leave congestion beside the changed nets: their reports
-# (congestion_post_*_after.rpt, written only where overflow is left) give what the detailed router will meet, and
-# the stage's figures are judged on them before any detailed route.
+# and no whole route follows. The detailed route takes these routes, so each must end without overflow.
 source [file join [file dirname [info script]] route_repair_procs.tcl]
+set ::route_overflow_judged 1
 
 route_pass repair_design_after {
-  slew_repair_pass repair_design_after -allow_congestion
+  slew_repair_pass repair_design_after
   report_worst_slack -max -digits 1
 }
 
-route_pass repair_setup_after { setup_repair_pass repair_setup_after -allow_congestion }
+route_pass repair_setup_after { setup_repair_pass repair_setup_after }
 
-route_pass repair_hold_after { hold_repair_pass repair_hold_after -allow_congestion }
+route_pass repair_hold_after { hold_repair_pass repair_hold_after }
 
-route_pass repair_design_after_2 { slew_repair_pass repair_design_after_2 -allow_congestion }
+route_pass repair_design_after_2 { slew_repair_pass repair_design_after_2 }
 
 sta::redirect_file_begin $::env(REPORTS_DIR)/5_1_grt_electrical_after.rpt
 report_check_types -max_slew -max_capacitance -violators -digits 1

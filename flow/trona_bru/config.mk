@@ -94,10 +94,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_route_prep.tcl
 # In run top-grt-3, repair after the global route worked on 3,508 setup endpoints that repair after the tree had
 # left, and was stopped unfinished. The route's own repair is left out; the misses are mended before the route.
 export SKIP_INCREMENTAL_REPAIR = 1
-# The first global route only gives the repairs their parasitics, and the whole route at the end of the repairs
-# gives the overflow that is judged before the detailed route. In run top-grt-18 the first route ended with 50
-# overflow in four gcells beside the spine (x = 216 um, y = 236 um) and stopped the stage.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# These arguments serve the first route and the whole route. The first route lets congestion through, since it only
+# gives the repairs their parasitics; the whole route and every route after it must end without overflow
+# (scripts/top_route_prep.tcl, CONGESTION GATE).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 # Slew and hold repair on the global route's parasitics, in the route's own session (run top-route-6 routed with
 # 2,321 pins over the slew limit, which placement parasitics had hidden).
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_route_repair.tcl
