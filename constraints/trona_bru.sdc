@@ -62,15 +62,20 @@ set stream_outputs [get_ports {ct_in_ready ct_out_valid ct_out_data*}]
 set csr_inputs [get_ports {csr_req csr_write csr_addr* csr_wdata*}]
 set csr_outputs [get_ports {csr_ack csr_rdata*}]
 set reset_inputs [get_ports {rst_n reg_rst_n}]
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
+# Chain 0 enters at a register-port flop, so scan_in[0] takes its budget from the register clock in every mode. The
+# kit's scan flop times its scan input whatever scan enable holds, so the path exists in func as well. From the core
+# clock it was a crossing whose bound also carried the core tree's insertion delay, and in shift its hold check took
+# the input 340 to 490 ps after the first flop's own clock.
+set core_test_inputs [get_ports {scan_en test_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set chain_0_input [get_ports {scan_in[0]}]
 
 if {$shift} {
-  set_input_delay {*}$core -max 4000 [concat $key_inputs $stream_inputs $test_inputs [get_ports rst_n]]
-  set_input_delay {*}$core -min 0 [concat $key_inputs $stream_inputs $test_inputs [get_ports rst_n]]
+  set_input_delay {*}$core -max 4000 [concat $key_inputs $stream_inputs $core_test_inputs [get_ports rst_n]]
+  set_input_delay {*}$core -min 0 [concat $key_inputs $stream_inputs $core_test_inputs [get_ports rst_n]]
   set_output_delay {*}$core -max 4000 [concat [get_ports key_ready] $stream_outputs [get_ports scan_out*]]
   set_output_delay {*}$core -min 0 [concat [get_ports key_ready] $stream_outputs [get_ports scan_out*]]
-  set_input_delay {*}$register -max 4000 [concat $csr_inputs [get_ports reg_rst_n]]
-  set_input_delay {*}$register -min 0 [concat $csr_inputs [get_ports reg_rst_n]]
+  set_input_delay {*}$register -max 4000 [concat $csr_inputs $chain_0_input [get_ports reg_rst_n]]
+  set_input_delay {*}$register -min 0 [concat $csr_inputs $chain_0_input [get_ports reg_rst_n]]
   set_output_delay {*}$register -max 4000 $csr_outputs
   set_output_delay {*}$register -min 0 $csr_outputs
 } else {
@@ -92,19 +97,15 @@ if {$shift} {
   set_output_delay {*}$core -max 470 [get_ports scan_out*]
   set_output_delay {*}$core -min 0 [get_ports scan_out*]
 }
-if {$mode eq "func"} {
-  set core_test_inputs [get_ports {scan_en test_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+if {!$shift} {
   set_input_delay {*}$core -max 470 $core_test_inputs
   set_input_delay {*}$core -min 0 $core_test_inputs
-  # Chain 0 enters at a register-port flop, whose scan input the kit's scan flop times whatever scan enable holds, so
-  # scan_in[0] takes its budget from the register clock. From the core clock the path was a crossing whose bound also
-  # carried the core tree's insertion delay, and a false path would leave that crossing unbounded.
-  set_input_delay {*}$register -max 470 [get_ports {scan_in[0]}]
-  set_input_delay {*}$register -min 0 [get_ports {scan_in[0]}]
+  set_input_delay {*}$register -max 470 $chain_0_input
+  set_input_delay {*}$register -min 0 $chain_0_input
 }
 if {$mode eq "flow"} {
-  set_input_delay {*}$core -max 470 [concat $test_inputs [get_ports rst_n]]
-  set_input_delay {*}$core -min 0 [concat $test_inputs [get_ports rst_n]]
+  set_input_delay {*}$core -max 470 [get_ports rst_n]
+  set_input_delay {*}$core -min 0 [get_ports rst_n]
   set_input_delay {*}$register -max 470 [get_ports reg_rst_n]
   set_input_delay {*}$register -min 0 [get_ports reg_rst_n]
 }
@@ -139,9 +140,6 @@ if {$mode eq "flow"} {
   set_false_path -from [get_ports {test_mode scan_en rst_n}] -to $csr_outputs
   # Scan enable and test mode reach the register clock's flops only between shift and capture.
   set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks reg_clk]
-  # Scan data enters the register clock's flops first in chain 0, and only in shift, where both clocks are in
-  # phase; with the scan enable free here, the flow would time it between the two clocks.
-  set_false_path -from [get_ports scan_in*] -to [get_clocks reg_clk]
   # The same from the register reset to the core's gated outputs.
   set_false_path -from [get_ports reg_rst_n] -to [concat [get_ports key_ready] $stream_outputs]
 }
