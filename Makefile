@@ -76,6 +76,8 @@ unit-register-port:
 	done
 	$(UNIT)/register_port/Vbru_register_port_tb +test=handshake +verilator+seed+1 +verilator+rand+reset+2 \
 		| tee -a $(UNIT)-register-port.log | grep -q "BENCH PASS"
+	$(UNIT)/register_port/Vbru_register_port_tb +test=withdraw +verilator+seed+1 +verilator+rand+reset+2 \
+		| tee -a $(UNIT)-register-port.log | grep -q "BENCH PASS"
 
 # STAGING PROOF
 # The key buffer's staging bound and its open port entry, proved for any read pattern.

@@ -87,7 +87,8 @@
       "+test=join_drop +seed=8",
       "+test=back_to_back +seed=9",
       "+test=register_phase +seed=10",
-      "+test=rounding_ties +seed=11"
+      "+test=rounding_ties +seed=11",
+      "+test=register_withdraw +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -8,8 +8,8 @@ synthesis and placement runs, D3 to D6 from the first clock-tree and routing run
 the later routing and sign-off runs. The architecture changes that followed (row-split banks,
 decomposer stages, digit-pair windows, the parity rule, explicit slots and the key ring) had a second
 review by a reviewer who had only the requirements and the plan (findings V1 to V10). Findings A1
-and A2 came from a review of the unit as built, of its interface specification and of the project's
-own checks. The table keeps each failing case, its severity, the fix or the reason for none, and the
+to A6 came from reviews of the unit as built, of its interface specification, its constraints, its
+flow and the project's own checks. The table keeps each failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. A cover marked open has either not run yet, and then says what would
 cover it, or has run and still misses, and then gives the run and its figure.
 
@@ -500,3 +500,43 @@ cover it, or has run and still misses, and then gives the run and its figure.
      - clock-tree check (``flow/checks/clock_tree_check.tcl``) on the routed top of run
        ``top-route-7``: it fails at SS on the unit's latest clock pin (``u_bank_12`` at 751.2 ps)
        while the tiles' latest register is at 648.5 ps, and passes at FF (521.8 ps)
+   * - A3
+     - A read of ``ID`` is taken at E0 and served by the core within that ``reg_clk`` cycle, and the
+       host withdraws it at E1. At E2 the port takes a ``TABLE_DATA_LO`` read, legal since
+       ``csr_ack`` is low, while the withdrawn read's acknowledge sits in the first synchronizer
+       stage. ``csr_ack`` rises at E3 with the ``ID`` value, before the table word is fetched. The
+       acknowledge that the core repeats after a core reset does the same to the next access.
+     - serious
+     - The port takes no request for two ``reg_clk`` edges after a request ends, acknowledged or
+       withdrawn, so an acknowledge still in the core or in either synchronizer stage has cleared.
+       The handshake figures do not change. RTL changed after the freeze for this failing case.
+     - bench ``register_withdraw`` (withdrawn reads before table reads during a bootstrapping, and a
+       core reset of 16 to 28 cycles over an acknowledge with ``csr_req`` held 0 to 3 edges), and a
+       check in every bench run that ``csr_ack`` never rises before the third edge after the first
+       edge that sees the request; both fail on the earlier RTL
+   * - A4
+     - A write of 0x0000_0405 to ``STEPS`` reads back 630, not 5, because the register ignored the
+       whole write when any of bits 31:10 was set, where the interface ignores those bits alone.
+     - minor
+     - Only bits 9:0 decide whether a ``STEPS`` write is taken. No other register decodes bits that
+       the interface ignores. RTL changed after the freeze for this failing case.
+     - bench ``register_withdraw`` (writes 0x0000_0405 and 0x8000_0011, reads 5 and 17), failing on
+       the earlier RTL
+   * - A5
+     - In shift, ``scan_in[0]`` took its input delay from the core clock's mean arrival, although it
+       enters chain 0 at a register-port flop on ``reg_clk``. By the sign-off figures the two means lie
+       340 to 490 ps apart, so that flop's hold check and the parent's shift budget counted from the
+       wrong clock.
+     - moderate
+     - ``scan_in[0]`` is timed from ``reg_clk`` in every mode, and the integration notes' port-budget
+       table states that reference.
+     - open: sign-off's timing in shift on a layout built with the changed constraints, which has not
+       been routed yet
+   * - A6
+     - The route stage passed ``-allow_congestion`` to every global route, the whole route and the
+       incremental routes after it included, so a route over capacity could reach the detailed
+       route while the flow's comments said that the whole route's overflow was judged.
+     - moderate (flow)
+     - The first route and the repairs' incremental routes before the whole route let congestion
+       through. The whole route and every route after it stop the stage on overflow.
+     - open: a route stage of the current flow that reaches its whole route

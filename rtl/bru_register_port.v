@@ -43,7 +43,14 @@ reg [31:0] held_wdata;
 reg [31:0] held_rdata;
 
 // csr_ack falls in the cycle after csr_req, while the core can still be acknowledging. A request is taken only once that acknowledge is seen low. The same rule keeps a request that follows a reset of this domain alone from completing on the acknowledge of the dropped one.
-assign accept = csr_req & ~request_level & ~acknowledge_synced;
+// An acknowledge that the core raises just before a request ends, withdrawn or through a core reset, can still be in the core or in the first synchronizer stage, so no request is taken for two edges after request_level falls.
+reg [1:0] request_history;
+
+always @(posedge reg_clk) begin
+    request_history <= {request_history[0], request_level};
+end
+
+assign accept = csr_req & ~request_level & ~(|request_history) & ~acknowledge_synced;
 assign complete = request_level & acknowledge_synced;
 
 always @(posedge reg_clk) begin

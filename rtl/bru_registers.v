@@ -84,7 +84,7 @@ module bru_registers (
   wire write_control = access_done & access_write & (access_addr == ADDRESS_CONTROL);
   wire write_steps   = access_done & access_write & (access_addr == ADDRESS_STEPS);
   wire write_index   = access_done & access_write & (access_addr == ADDRESS_TABLE_INDEX);
-  wire steps_allowed = (access_wdata[9:0] != 10'd0) & (access_wdata[9:0] <= MOST_STEPS) & (access_wdata[31:10] == 22'd0);
+  wire steps_allowed = (access_wdata[9:0] != 10'd0) & (access_wdata[9:0] <= MOST_STEPS);
 
   always @(posedge clk) begin
     if (unit_reset) begin

@@ -39,6 +39,7 @@ module trona_bru_tb;
   localparam int REGISTER_RESET_CYCLES = 4;
   localparam int ACCESS_LIMIT = 96;                // register cycles for a whole handshake
   localparam int SLOW_ACCESS_LIMIT = 3000;         // a TABLE_DATA_LO read may wait for one step
+  localparam int SERVED_AT_ONCE_CYCLES = 8;        // register cycles to csr_ack for a read that does not wait
   localparam int READY_GRACE_CYCLES = 16;          // for ct_in_ready to rise after the output has left
   localparam int MOST_ERRORS = 20;
 
@@ -454,18 +455,26 @@ module trona_bru_tb;
   logic request_before = 1'b0;
   logic write_before = 1'b0;
   logic [31:0] read_data_before = '0;
+  int register_edge = 0;
+  int request_edge = 0;                            // first edge that saw the current csr_req
 
+  // Each edge sees csr_ack as the edge before left it, so a rise seen here happened at register_edge - 1.
   always @(posedge reg_clk) begin : register_monitor
     bit in_reset;
     in_reset = !register_sync_second;
     register_sync_first <= reg_rst_n;
     register_sync_second <= register_sync_first;
+    register_edge <= register_edge + 1;
+    if (csr_req && !request_before) request_edge <= register_edge;
     if (in_reset) register_armed <= 1;
     if (register_armed || in_reset) begin
       if ($isunknown(csr_ack)) fail("csr_ack is unknown");
       if (in_reset && csr_ack !== 1'b0) fail("csr_ack is high while the register port is in reset");
       if (!in_reset) begin
         if (csr_ack === 1'b1 && !ack_before && !request_before) fail("csr_ack rose with no request");
+        if (csr_ack === 1'b1 && !ack_before && request_before && register_edge - 1 < request_edge + 3)
+          fail($sformatf("csr_ack rose at edge +%0d from the first edge that saw csr_req, +3 at the earliest",
+                         register_edge - 1 - request_edge));
         if (csr_ack === 1'b0 && ack_before && request_before && reg_rst_n) fail("csr_ack fell while csr_req was still high");
         if (csr_ack === 1'b1 && !csr_write && $isunknown(csr_rdata)) fail("csr_rdata is unknown while a read is acknowledged");
         if (csr_ack === 1'b1 && ack_before && !write_before && csr_rdata !== read_data_before)
@@ -1481,6 +1490,165 @@ module trona_bru_tb;
     csr_write_register(ADDRESS_CONTROL, 0);
   endtask
 
+  // WITHDRAWN REQUESTS AND REPEATED ACKNOWLEDGES
+  // These sequences drive the pins at the falling edge of reg_clk, as csr_access does, in orders that
+  // csr_access never makes.
+  task automatic wait_ack_level(input logic level, input int limit, input string access);
+    int waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > limit) fatal($sformatf("%s: csr_ack did not %s within %0d register cycles", access, level ? "rise" : "fall", limit));
+    end while (csr_ack !== level);
+  endtask
+
+  // A read of ID is taken and served at once, and withdrawn at the next edge before its csr_ack. A
+  // TABLE_DATA_LO read follows at the edge after that, which is legal since csr_ack is low. Its data must
+  // be the table word, however long the read waits.
+  task automatic withdrawn_read_then_table_word(input int table_number, input int word, output int table_read_cycles);
+    logic [31:0] low;
+    logic [31:0] high;
+    realtime start;
+
+    csr_write_register(ADDRESS_TABLE_INDEX, {table_number[2:0], word[7:0]});
+    while (csr_lock) @(negedge reg_clk);
+    csr_lock = 1;
+
+    // the port is free again at the third edge after csr_ack fell
+    repeat (2) @(negedge reg_clk);
+    csr_write = 1'b0;
+    csr_addr = ADDRESS_ID;
+    csr_req = 1'b1;
+    @(negedge reg_clk);
+    csr_req = 1'b0;
+    @(negedge reg_clk);
+    if (csr_ack !== 1'b0) fail("csr_ack rose for a read withdrawn after one edge");
+
+    csr_addr = ADDRESS_TABLE_DATA_LO;
+    csr_req = 1'b1;
+    start = $realtime;
+    wait_ack_level(1'b1, SLOW_ACCESS_LIMIT, "TABLE_DATA_LO read after a withdrawn read");
+    low = csr_rdata;
+    table_read_cycles = int'(($realtime - start) / reg_period);
+    csr_req = 1'b0;
+    wait_ack_level(1'b0, ACCESS_LIMIT, "TABLE_DATA_LO read after a withdrawn read");
+    csr_lock = 0;
+
+    csr_read(ADDRESS_TABLE_DATA_HI, high);
+    if ({high, low} !== table_word(word))
+      fail($sformatf("after a withdrawn read of ID, table %0d word %0d reads %08h_%08h, the load wrote %016h", table_number, word, high,
+                     low, table_word(word)));
+  endtask
+
+  // A STATUS read is served just before a core reset reaches the core, and csr_ack rises while the core
+  // is in reset. The core acknowledges the read again when its reset ends, and the reset length and the
+  // host's hold of csr_req move that acknowledge across the fall of csr_req. An ID read follows as soon
+  // as csr_ack is low.
+  task automatic sweep_core_reset_over_acknowledge();
+    logic [31:0] status;
+    logic [31:0] value;
+    bit reset_over;
+    string outcomes;
+    int ended_before = 0;
+    int ended_after = 0;
+
+    outcomes = "";
+    for (int length = CORE_RESET_CYCLES; length <= CORE_RESET_CYCLES + 12; length++) begin
+      outcomes = {outcomes, " "};
+      for (int hold = 0; hold <= 3; hold++) begin
+        while (csr_lock) @(negedge reg_clk);
+        csr_lock = 1;
+        repeat (3) @(negedge reg_clk);
+        fork
+          begin
+            csr_write = 1'b0;
+            csr_addr = ADDRESS_STATUS;
+            csr_req = 1'b1;
+            wait_ack_level(1'b1, ACCESS_LIMIT, "STATUS read over a core reset");
+            status = csr_rdata;
+            repeat (hold) @(negedge reg_clk);
+            csr_req = 1'b0;
+            reset_over = rst_n && !core_in_reset();
+            wait_ack_level(1'b0, ACCESS_LIMIT, "STATUS read over a core reset");
+            csr_addr = ADDRESS_ID;
+            csr_req = 1'b1;
+            wait_ack_level(1'b1, ACCESS_LIMIT, "ID read after a core reset");
+            value = csr_rdata;
+            csr_req = 1'b0;
+            wait_ack_level(1'b0, ACCESS_LIMIT, "ID read after a core reset");
+          end
+          // The pin falls half a register cycle after the take. The core has served the read by then, and
+          // its acknowledge stays up past the next edge of reg_clk at any phase of the two clocks.
+          begin
+            @(posedge reg_clk);
+            @(negedge reg_clk);
+            rst_n = 1'b0;
+            repeat (length) @(negedge clk);
+            rst_n = 1'b1;
+            steps_register = RESET_STEPS;
+          end
+        join
+        csr_lock = 0;
+        wait_core_out_of_reset();
+        if (status !== 0) fail($sformatf("reset of %0d cycles, csr_req held %0d edges: STATUS reads %08h, expected 0", length, hold, status));
+        if (value !== ID_VALUE)
+          fail($sformatf("reset of %0d cycles, csr_req held %0d edges: the next read of ID gives %08h", length, hold, value));
+        outcomes = {outcomes, reset_over ? "E" : "-"};
+        if (reset_over) ended_before++;
+        else ended_after++;
+      end
+    end
+    $display("core reset over an acknowledge, by length and hold:%s (E reset over when csr_req fell, - still in reset)", outcomes);
+    if (ended_before == 0 || ended_after == 0) fail("the end of the core reset never crossed the fall of csr_req");
+  endtask
+
+  task automatic run_register_withdraw();
+    int table_number;
+    int word;
+    int cycles;
+    int during_pass = 0;
+    int waited = 0;
+    watchdog_limit = 100_000;
+    load_case(0, "register_port", 3);
+    power_on();
+
+    // bits 31:10 of a STEPS write are ignored, not the whole write
+    phase = "STEPS write with high bits";
+    csr_write_register(ADDRESS_STEPS, 32'h0000_0405);
+    csr_expect(ADDRESS_STEPS, 5);
+    csr_write_register(ADDRESS_STEPS, 32'h8000_0011);
+    csr_expect(ADDRESS_STEPS, 17);
+
+    phase = "core reset over an acknowledge";
+    sweep_core_reset_over_acknowledge();
+    check_reset_registers();
+
+    phase = "withdrawn read before a table read in a bootstrapping";
+    load_table();
+    set_steps(3);
+    load_ciphertext(0, 0);
+    csr_write_register(ADDRESS_CONTROL, 1);
+    expect_result(0);
+    start_key_job(JOB_PASS, 0, SOURCE_FULL);
+    wait_key_beat(1000, 10_000);
+    while (key_job_busy) begin
+      table_number = draw(RANDOM_HOST) % 8;
+      word = draw(RANDOM_HOST) % 256;
+      withdrawn_read_then_table_word(table_number, word, cycles);
+      during_pass++;
+      if (cycles > SERVED_AT_ONCE_CYCLES) waited++;
+      repeat (draw(RANDOM_HOST) % 16) @(negedge reg_clk);
+    end
+    $display("withdrawn reads in the pass: %0d, of which %0d waited for the table word", during_pass, waited);
+    if (waited < 4) fail($sformatf("only %0d withdrawn reads met a table read that waited, at least 4 expected", waited));
+    wait_result(40_000);
+    check_result_registers(1);
+
+    phase = "withdrawn read before a table read at rest";
+    repeat (2) withdrawn_read_then_table_word(draw(RANDOM_HOST) % 8, draw(RANDOM_HOST) % 256, cycles);
+    csr_write_register(ADDRESS_CONTROL, 0);
+  endtask
+
   // ROUNDING TIES AND A TABLE LOAD WHILE BUSY
   // Every partial sum of the case is an exact tie of the inverse input rounding, and most blocks of
   // inverse stage 9 meet an exact tie in one part of their product.
@@ -1541,6 +1709,7 @@ module trona_bru_tb;
       "back_to_back": run_back_to_back();
       "register_phase": run_register_phase();
       "rounding_ties": run_rounding_ties();
+      "register_withdraw": run_register_withdraw();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_cycles(50);

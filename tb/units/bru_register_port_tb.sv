@@ -815,11 +815,113 @@ task automatic handshake_figures();
     measure_ratio("3:1", REG_CLK_PS, 3, LIMIT_LEAST, LIMIT_MOST);
 endtask
 
+// WITHDRAWN READ
+
+// A read of 0x0004 is taken at the third edge after csr_ack fell and served at once, then withdrawn at the
+// next edge before its csr_ack. A read of 0x0038 that waits wait_length cycles follows at the edge after.
+// It must not be acknowledged on the acknowledge of the withdrawn read, nor before its third edge.
+task automatic withdrawn_then_waiting_read(input int wait_length);
+    int cycles;
+    int first_edge;
+
+    host_access(1'b1, 16'h0004, $urandom());
+    idle_cycles(2);
+
+    // withdrawn read
+    current_write = 1'b0;
+    current_addr = 16'h0004;
+    current_wdata = 32'd0;
+    served_count = 0;
+    requested = 1'b1;
+    csr_write = 1'b0;
+    csr_addr = 16'h0004;
+    csr_wdata = 32'd0;
+    csr_req = 1'b1;
+    host_cycle();
+    csr_req = 1'b0;
+    host_cycle();
+    if (served_count != 1) begin
+        fail("the read withdrawn after one edge was not served in that register cycle");
+    end
+
+    // waiting read at once
+    wait_target = wait_length;
+    wait_count = 0;
+    current_addr = 16'h0038;
+    served_count = 0;
+    csr_addr = 16'h0038;
+    csr_req = 1'b1;
+    first_edge = reg_edges + 1;
+    cycles = 0;
+    do begin
+        host_cycle();
+        cycles++;
+        if (cycles > ACK_TIMEOUT) begin
+            fail("no csr_ack for the read after a withdrawn one");
+            break;
+        end
+    end while (!csr_ack);
+    if (csr_ack && reg_edges - first_edge < 3) begin
+        fail($sformatf("csr_ack rose at edge +%0d from the first edge that saw csr_req, +3 at the earliest", reg_edges - first_edge));
+    end
+    if (csr_ack && served_count != 1) begin
+        fail("csr_ack for a read after a withdrawn one that the core has not served");
+    end
+    if (csr_ack && (csr_rdata !== served_rdata || csr_rdata !== shadow[14])) begin
+        fail($sformatf("read of 0x0038 after a withdrawn read gave 0x%08h, expected 0x%08h", csr_rdata, shadow[14]));
+    end
+    completed++;
+    csr_req = 1'b0;
+
+    // release
+    cycles = 0;
+    while (csr_ack) begin
+        host_cycle();
+        cycles++;
+        if (cycles > ACK_TIMEOUT) begin
+            fail("csr_ack does not fall");
+            break;
+        end
+    end
+    requested = 1'b0;
+endtask
+
+task automatic withdraw_runs();
+    int wait_lengths [7] = '{0, 1, 2, 4, 8, 20, 40};
+
+    for (int i = 0; i < 16; i++) begin
+        registers[i] = 32'd0;
+        shadow[i] = 32'd0;
+    end
+    fork
+        pulse_core_reset(0.0);
+        pulse_reg_reset(REG_RESET_NS);
+        begin
+            repeat (3) @(posedge reg_clk);
+            checking = 1'b1;
+        end
+    join
+    wait_core_reset_done();
+    wait_reg_reset_done();
+
+    host_access(1'b1, 16'h0038, 32'h3838_3838);
+    for (int round = 0; round < 8; round++) begin
+        foreach (wait_lengths[i]) begin
+            withdrawn_then_waiting_read(wait_lengths[i]);
+        end
+        random_access();
+        random_access();
+    end
+    $display("withdrawn reads: %0d accesses completed, %0d cycles of access_wait", completed, wait_cycles_seen);
+endtask
+
 // VERDICT
 
 initial begin
     if ($test$plusargs("test=handshake")) begin
         handshake_figures();
+    end else if ($test$plusargs("test=withdraw")) begin
+        withdraw_runs();
     end else begin
         reset_and_traffic_runs();
     end

@@ -93,9 +93,11 @@ inside the requirements removes.
 
 **RTL freeze: commit 4ff8c3a.** The last RTL changes before the freeze gave each unit its own register
 of the core reset and kept the key port off the staging clock gates (design review D6 and D7). After the
-freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. One
-has been made since: the decomposer's port register (commit a40ee22), for the placed-timing report of
-run `top-place-4`.
+freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. Three
+have been made since: the decomposer's port register (commit a40ee22), for the placed-timing report of
+run `top-place-4`, and two for failing bench cases of `register_withdraw` (design review A3 and A4):
+the register port takes no request for two edges after a request ends, and a `STEPS` write ignores
+bits 31:10 alone.
 
 The figures below come from commits 4ff8c3a (coverage and top synthesis of the frozen RTL), 4570a58
 (bench and mutants of the frozen RTL), 1bc5d8c (the tile's layout and sign-off), a40ee22 (the changed
@@ -153,6 +155,7 @@ output beat against vectors from the reference model. `signoff` runs it on the R
 | `back_to_back` | two ciphertexts one after the other |
 | `register_phase` | the register handshake at several `reg_clk` phases |
 | `rounding_ties` | a step whose partial sums are all exact ties of the inverse input rounding, and a table load refused while busy |
+| `register_withdraw` | `STEPS` writes with bits 31:10 set; a withdrawn, already-served read followed at once by a table read during a bootstrapping; a core reset of 16 to 28 cycles over an acknowledge with `csr_req` held 0 to 3 edges |
 
 Beside it: unit benches of the tile (one tile's share of a cycle-model step, and inverse butterflies
 whose differences need 31 bits), key buffer, decomposer, ciphertext port and register port, which also
