@@ -96,7 +96,10 @@ cover it, or has run and still misses, and then gives the run and its figure.
        spine and over the east tile of the south row and run ``top-grt-2`` over the SRAM field
        (17,556 units after five extra iterations). Runs ``top-route-5`` and ``top-route-6`` end their
        detailed routes with no violation, and sign-off routing passes on run ``top-route-6`` (no
-       violation, short or open)
+       violation, short or open). Open on the current flow, which fails on overflow from its whole
+       route on: the first routes of the tree of ``top-cts-16`` ended with 50 overflow (runs
+       ``top-grt-18`` and ``top-grt-19``), that of ``top-grt-21`` with none, and no whole route of
+       this flow has run yet
    * - R9
      - A tile placed MX cannot have its M4 and M6 link pins on the platform tracks (12 + 48k nm and
        16 + 64k nm) at any position.
@@ -539,4 +542,5 @@ cover it, or has run and still misses, and then gives the run and its figure.
      - moderate (flow)
      - The first route and the repairs' incremental routes before the whole route let congestion
        through. The whole route and every route after it stop the stage on overflow.
-     - open: a route stage of the current flow that reaches its whole route
+     - open: a route stage of the current flow that reaches its whole route (run ``top-grt-21``, whose
+       first route ended with no overflow, was stopped in its hold pass before it)

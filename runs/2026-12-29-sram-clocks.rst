@@ -133,3 +133,27 @@ parasitics, and the whole route after the repairs gives the overflow that is jud
 route and the incremental routes of every pass now let congestion through (``config.mk``,
 ``top_route_repair.tcl``). The database that the router wrote on failure holds no global route, so
 the stage was started again from the tree.
+
+Route stage, second and third starts (runs ``top-grt-19`` and ``top-grt-20``)
+-----------------------------------------------------------------------------
+
+Run ``top-grt-19`` started the stage again from the tree at 8 threads, with the first route letting
+congestion through. Its first route took 58 min, ran all 30 extra iterations and ended with the
+same overflow as run ``top-grt-18`` (50, 31.47% of all layers), now as a warning (GRT-0115). The
+flow's own stage then ends an incremental route around its power recovery, without
+``-allow_congestion``, and that call stopped the stage on the first route's overflow::
+
+    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Error: global_route.tcl, 121 GRT-0116
+
+The stage's session now adds ``-allow_congestion`` to every incremental route
+(``top_route_prep.tcl``). Run ``top-grt-20`` started the stage a third time with that change, at
+8 threads. It passed the first route and the flow's incremental route after it, finished its setup
+pass and was in its first hold pass (614 endpoints, 165 hold cells in the pass's last iteration)
+when the session ended and stopped it. Its log and databases were lost with the build folder when
+the machine was replaced, so no further figure of it is kept.
+
+Why this tree's first route meets a hot spot that the tree of run ``top-cts-15`` did not has not
+been traced. The 50 overflow lies in four gcells, and the question for the detailed route is
+whether the whole route after the repairs clears it.

@@ -107,3 +107,12 @@ ci-24,project,make test from a clean clone with an empty HOME at commit 131bbe1 
 ci-25,project,make test from a clean clone with an empty HOME at commit e557dda (pass; 883 s; the machine otherwise idle),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
 top-cts-16,trona_bru,tree stage on the placement of top-place-7 with at most two SRAMs a leaf within 20 ps of the mean and registers moved off branch nets (2 moved and 1 buffered; 0 of 1221 port registers over; 5339 hold cells; 16 min at 4 threads),-7.1 (placement parasitics; u_key_buffer/ready),-7.1,+4.3 (placement parasitics; u_bank_12 wd_in[91]),n/a,n/a,not counted,not counted,2026-12-29-sram-clocks.rst
 top-grt-18,trona_bru,route stage of the tree of top-cts-16 (4 threads; stopped by GRT-0116 at the end of its first global route),-1.8 at the end of the preparation (placement parasitics),n/a,+9.8 at the end of the preparation (placement parasitics),50 after the first global route (31.5% of all layers; four gcells beside the spine),n/a,not counted,not counted,2026-12-29-sram-clocks.rst
+top-grt-19,trona_bru,route stage of the tree of top-cts-16 with the first global route letting congestion through (8 threads; first route 58 min with 50 overflow; stopped by GRT-0116 in the flow's own incremental route after it),-1.8 at the end of the preparation (placement parasitics),n/a,+9.8 at the end of the preparation (placement parasitics),50 after the first global route (31.5% of all layers),n/a,not counted,not counted,2026-12-29-sram-clocks.rst
+ci-26,project,make test from a clean clone with an empty HOME at commit e922f97 (pass; 880 s while the route stage of top-grt-20 ran),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
+top-grt-20,trona_bru,route stage of the tree of top-cts-16 with every incremental route of the session letting congestion through (8 threads; past the first route and the flow's incremental route; stopped by the end of the session in its first hold pass; log lost with the machine),n/a,n/a,n/a,not kept,n/a,not counted,not counted,2026-12-29-sram-clocks.rst
+ci-27,project,make test from a clean clone with an empty HOME at commit b8ece38 (pass; 18 min 16 s while the tile flow and the top placement ran; mutants 27 of 30 and 17 of 20 at the top and 30 of 30 and 18 of 20 in the tile; coverage 100% of lines and 98.2% of branches at the top),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
+tile-feed-3,bru_tile,tile rebuilt to its hand-off views from a clean build folder on unchanged RTL and scripts (4 threads; 2 h 35 min; sign-off not run again),n/a,n/a,n/a,n/a,n/a,not counted,not counted,2026-12-29-register-port-route-gate.rst
+top-synth-5,trona_bru,synthesis of the repaired register port and STEPS (3 min 43 s),n/a,n/a,n/a,n/a,n/a,not counted,73748,2026-12-29-register-port-route-gate.rst
+top-place-8,trona_bru,floorplan and global placement of top-synth-5 (8 threads; 28 min; utilization 69.4%),-55.7 (flow's place check; ideal clocks),-625.6,-73.6 (ideal clocks; before hold repair),n/a,n/a,not counted,not counted,2026-12-29-register-port-route-gate.rst
+top-cts-17,trona_bru,tree stage on top-place-8 (8 threads; 16 min; 0 of 1221 port registers over; 3 registers moved off branch nets and 2 buffered; 4965 hold cells),-6.8 (placement parasitics; u_key_buffer/ready),n/a,-0.8 (placement parasitics),n/a,n/a,not counted,117097 instances,2026-12-29-register-port-route-gate.rst
+top-grt-21,trona_bru,route stage of top-cts-17 with the overflow gate (12 threads; first route 23.5 min; stopped at the end of the session in the hold pass before the whole route),+0.2 after the setup pass (global route parasitics),n/a,-7.5 in the hold pass (u_bank_10 wd_in[59]),0 after the first route's extra iterations (30.0% of all layers),n/a,not counted,not counted,2026-12-29-register-port-route-gate.rst
