@@ -13,6 +13,11 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_propagated_clock [all_clocks]
 
+# The resizer legalizes each cell that it inserts with the detailed placer, whose grid only a detailed placement
+# sets up (without it insert_buffer stops in dpl::Opendp::pointOffMacro). The written placement is legal, so no
+# cell moves.
+detailed_placement
+
 set ::route_resume_after $from
 source [file join [file dirname [info script]] top_route_repair.tcl]
 if {[info exists ::route_resume_after]} {

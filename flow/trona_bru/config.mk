@@ -104,8 +104,16 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_route_repair.tcl
 # Sign-off's extraction gave the 346 pins over the limit in run top-route-7 1.13 to 1.77 times their slew on the
 # global route's parasitics (median 1.46), so the margin is 40% rather than 20%.
 export TOP_ROUTE_SLEW_MARGIN = 40
-# The bound of moves for each of its timing passes.
+# The bound of moves for its setup passes.
 export TOP_ROUTE_REPAIR_ITERATIONS = 3000
+# The bound for its hold passes. In run top-grt-21 the hold pass was down to a few endpoints (-25.5 ps in all) by its
+# 310th iteration and gained nothing in the next 530, which took most of its two hours.
+export TOP_ROUTE_HOLD_ITERATIONS = 500
+
+# DETAILED ROUTE
+# The passes of the detailed route's first part (scripts/top_detail_route.tcl). The first pass took 1 h 26 min to
+# 1 h 44 min at 12 threads in runs top-route-7 and top-route-10.
+export TOP_DETAIL_ROUTE_FIRST_ITERATIONS = 1
 
 # HAND-OFF VIEWS
 # The top's Liberty view is written by scripts/write_flat_view.tcl, which times the tiles from their own netlist and
