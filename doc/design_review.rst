@@ -542,5 +542,5 @@ cover it, or has run and still misses, and then gives the run and its figure.
      - moderate (flow)
      - The first route and the repairs' incremental routes before the whole route let congestion
        through. The whole route and every route after it stop the stage on overflow.
-     - open: a route stage of the current flow that reaches its whole route (run ``top-grt-21``, whose
-       first route ended with no overflow, was stopped in its hold pass before it)
+     - run ``top-grt-22``: the whole route and the incremental routes of the four passes after it
+       ran without ``-allow_congestion`` and ended with no overflow

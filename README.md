@@ -72,17 +72,21 @@ with any of bits 31:10 set was ignored whole (design review A3 and A4, bench run
 `register_withdraw`). `scan_in[0]` is now timed from `reg_clk` in shift as well (A5), and the route
 stage fails again when its whole route, or any route after it, ends with overflow (A6). The top was
 laid out again with these changes from a clean build folder
-(`runs/2026-12-29-register-port-route-gate.rst`). The tree of run `top-cts-17` ends at -6.8 ps
-setup and -0.8 ps hold on placement parasitics with no port register over. Its route stage (run
-`top-grt-21`) had a first global route with no overflow after the extra iterations and reached
-setup +0.2 ps on that route's parasitics. It was stopped at the end of the session in its hold pass
-at -7.5 ps on the write data of `u_bank_10`, one of the two SRAMs whose clock leaf lies 72.4 ps from
-the registers' mean, before its whole route. No routed layout has these changes yet, so every figure
-of the routed top here is still that of run `top-route-8`, whose RTL predates them.
+(`runs/2026-12-29-register-port-route-gate.rst`, `runs/2026-12-30-route-stage-hold.rst`). The tree
+of run `top-cts-17` ends at -6.8 ps setup and -0.8 ps hold on placement parasitics with no port
+register over. Its route stage (runs `top-grt-21` and `top-grt-22`) ends with no overflow in the
+whole route and in every route after it, and with setup +0.5 ps and hold -6.0 ps on one SRAM
+write-data pin on the global route's parasitics. Its hold passes now stop after 500 iterations, and
+each endpoint that the resizer leaves gets a delay cell of its own. The detailed route runs in two
+parts with a database between them. The first part (run `top-route-11`, the router's first pass)
+ended with 58,178 violations, and the second has not been run. No routed layout has these changes
+yet, so every figure of the routed top here is still that of run `top-route-8`, whose RTL predates
+them.
 
 A whole `make signoff` of the top from a clean checkout
 (placement, tree, a route stage of about 3 h and a detailed route of 4.5 to 6 h, then about 95 min
-of sign-off) takes more than eight hours on this machine, and has not been run.
+of sign-off) takes more than eight hours on this machine, and has not been run. The two parts of the
+detailed route let it span two working sessions.
 
 Flat timing across both levels (the project's own check) on `top-route-8` misses setup at SS in func
 by 151.1 ps into `u_tile_south_0` from the late slot registers, passes SS in shift, and misses hold
@@ -120,7 +124,9 @@ The figures below come from commits 4ff8c3a (coverage and top synthesis of the f
 (bench and mutants of the frozen RTL), 1bc5d8c (the tile's layout and sign-off), a40ee22 (the changed
 RTL's bench, coverage, mutants and placement), and, for the routed top of run `top-route-8`, 89eba49
 (its flow) and 9d8a1f2 (its whole sign-off, run `top-signoff-10`, and its own checks), b8ece38 (the
-repaired RTL's bench, coverage and mutants, run `ci-27`), and from the runs named in `runs/`. The
+repaired RTL's bench, coverage and mutants, run `ci-27`), 5bc555c (the route stage of run
+`top-grt-22`), 085902f (the first part of the detailed route, run `top-route-11`), and from the runs
+named in `runs/`. The
 top's hand-off views are still those of the previous routed top (run
 `top-views-7`, layout of run `top-route-7`, scripts of e716e43), on which the views check passes
 (216 clock-to-output and 508 setup arcs at SS); no views have been written from `top-route-8`.
@@ -150,7 +156,7 @@ top's hand-off views are still those of the previous routed top (run
 | Clock skew and insertion | 100 ps across tiles, 595 ps for every register | skew across all tiles 57.5 ps at SS and 41.4 ps at FF; insertion 801.3 ps at SS (latest a feeder slot register, the tiles' latest 655.3 ps) and 547.6 ps at FF; tree-stage attempts in `runs/2026-12-27-clock-insertion.rst` and `runs/2026-12-27-clock-spread.rst` | clock-tree check, run `top-route-8` | skew met, insertion open at SS |
 | Flat timing across levels | no violation at SS and FF, both modes | SS func misses setup by 151.1 ps on 8 endpoints into `u_tile_south_0` and by 54.4 ps on 2 into `u_tile_north_0` (hold +30.4 ps); SS shift passes; FF meets setup and misses hold by 4.2 ps on 15 endpoints out of the first tiles into the top, both modes | flat-timing check, run `top-route-8` | open |
 | Scan shift | every chain shifts | tile: 8 segments, longest 746 flops; top: 8 chains through both levels, longest 7,552 flops | scan shift simulation, runs `tile-eco-B`, `top-route-8` | met |
-| Top global route | no overflow (design review R8) | no route stage of the current flow, which fails on overflow from its whole route on, has reached its whole route; the first route of run `top-grt-21` ended with none after its extra iterations (30.0% of all layers); the first routes of the tree of run `top-cts-16` ended with 50 overflow in four gcells beside the spine (runs `top-grt-18`, `top-grt-19`); the route stages of earlier flows reported none (runs `top-grt-6` to `top-grt-17`; `runs/trona_bru_congestion.png`, run `top-grt-6`) | runs `top-grt-18` to `top-grt-21` | open |
+| Top global route | no overflow (design review R8) | no overflow in the whole route and in every incremental route after it, which the current flow judges (run `top-grt-22`: 29.63% of all layers after 10 extra iterations); the first route, which the flow lets through, ended with none after its extra iterations (run `top-grt-21`); the first routes of the tree of run `top-cts-16` ended with 50 overflow in four gcells beside the spine (runs `top-grt-18`, `top-grt-19`); congestion map `runs/trona_bru_congestion.png` (run `top-grt-6`) | runs `top-grt-21`, `top-grt-22` | met at global route |
 | Static IR drop | 3% a rail (2.5% top, 0.5% tile) | tile 0.32% (VDD) and 0.34% (VSS); top 1.77% (VDD) and 2.34% (VSS), so 2.09% and 2.68% a rail in all | `signoff` ir, runs `tile-feed`, `top-signoff-10` | met |
 | Top detailed route | no violation, GDS | 0 violations after seven passes (4 h 26 min, 12 threads, shared), GDS merged with the buffered tile | run `top-route-8` | met |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (runs `tile-feed`, `tile-feed-2`); top SIGNOFF OPEN: the whole run on the layout of `top-route-8` (run `top-signoff-10`, commit 9d8a1f2) passes 26 groups, DRC, LVS, IR, size and levels among them, and leaves slack and clocks open | `signoff run`, runs `tile-feed`, `top-signoff-10` | open at the top |
