@@ -110,12 +110,6 @@ export TOP_ROUTE_REPAIR_ITERATIONS = 3000
 # 310th iteration and gained nothing in the next 530, which took most of its two hours.
 export TOP_ROUTE_HOLD_ITERATIONS = 500
 
-# DETAILED ROUTE
-# The last pass of the detailed route's first part, counted from 0 (scripts/top_detail_route.tcl). The first pass
-# took 1 h 26 min to 1 h 44 min at 12 threads in runs top-route-7 and top-route-10, and the second 1 h 39 min to
-# 2 h 47 min.
-export TOP_DETAIL_ROUTE_FIRST_END_ITERATION = 0
-
 # HAND-OFF VIEWS
 # The top's Liberty view is written by scripts/write_flat_view.tcl, which times the tiles from their own netlist and
 # parasitics.
