@@ -4,8 +4,8 @@ Route stage to its end, and the detailed route in two parts
 The route stage of run ``top-grt-21`` (tree of run ``top-cts-17``, repaired register port and
 ``STEPS``, overflow gate) was stopped in its hold pass, which had retried one endpoint for 530
 iterations. This record traces that endpoint, gives the change to the hold passes, the stage taken
-to its end from the setup pass's database (run ``top-grt-22``), and the first part of its detailed
-route (run ``top-route-11``).
+to its end from the setup pass's database (run ``top-grt-22``), and a detailed route split into two
+parts, whose second part failed (run ``top-route-11``).
 
 The stuck hold endpoint
 -----------------------
@@ -87,23 +87,23 @@ capacitance limits. The last slew pass made that miss after the hold pass. Its p
 kind: the SRAM's clock at 500.7 ps and the launching register's (``u_decomposer/port_lane[228]``)
 at 391.8 ps at FF.
 
-Detailed route in two parts
----------------------------
+Detailed route in two parts (withdrawn)
+---------------------------------------
 
 The top's detailed route took 3 h 12 min and 4 h 26 min in runs ``top-route-7`` and
 ``top-route-8``, and about 6 h by its pace with the upper clock rule (run ``top-route-10``). After a
-route stage, or before sign-off, that does not fit into one working session. The route now runs in
-two parts with a database between them (``top_detail_route.tcl``, make target ``top-route``):
+route stage, or before sign-off, that does not fit into one working session, so the route was
+split into two parts with a database between them (commits 5bc555c and 085902f):
 
-* part ``first`` runs the router's passes up to ``TOP_DETAIL_ROUTE_FIRST_END_ITERATION`` (0, the
-  first pass alone) on ``5_1_grt.odb`` and writes ``5_2_route_first.odb``;
-* part ``rest`` reads that database and runs the router again, then the flow's antenna repair and
-  checks, and writes ``5_2_route.odb``, from which the flow's own fill, final report and GDS go on.
+* part ``first`` ran the router's first pass on ``5_1_grt.odb`` (``-droute_end_iter 0``) and wrote
+  ``5_2_route_first.odb``;
+* part ``rest`` read that database and ran the router again, to go on from its wires and
+  violations.
 
-The router keeps the wires it finds. On the flow's own small ASAP7 example (``gcd``), a first part
-that ended with 9 violations was read by a second, which counted 13, left routed nets alone in its
-passes 0 to 2 and reached 0 in pass 3. A first try with a bound of 1 ran two passes, since the
-router counts its passes from 0, and was stopped after its pin access.
+On the flow's own small ASAP7 example (``gcd``), a first part that ended with 9 violations was read
+by a second, which counted 13, left routed nets alone in its passes 0 to 2 and reached 0 in pass 3.
+A first try at the top with a bound of 1 ran two passes, since the router counts its passes from 0,
+and was stopped after its pin access.
 
 The first part of run ``top-route-11`` (12 threads, commit 085902f) took 2 h 16 min, of which the
 router's first pass took 2 h 9 min (1 h 44 min in run ``top-route-10``, 1 h 26 min in
@@ -119,17 +119,27 @@ router's first pass took 2 h 9 min (1 h 44 min in run ``top-route-10``, 1 h 26 m
     Total wire length = 2372652 um.
 
 That is about as many as the first pass of ``top-route-10`` (59,978), the other run with the upper
-clock rule, and 1.8 times the 32,952 of ``top-route-8`` without it. ``5_2_route_first.odb`` is kept
-in the build folder for the second part.
+clock rule, and 1.8 times the 32,952 of ``top-route-8`` without it.
+
+The second part on that database completed its pin access (5 min 17 s) and track assignment, and
+stopped in its first pass, 26 min after its start::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [ERROR DRT-1231] Pin u_decomposer/port_lane\[53\]$_DFF_P_/D does not have access point
+
+The router found no access point for a pin among the first part's wires. Removing the wires of such
+nets and routing again would take one try for each error found, at about 25 min a try, with no
+bound on the count, so the split was withdrawn (commit 20bc0a7), and the top's detailed route is
+again the flow's own single step on ``5_1_grt.odb``, which is kept.
 
 Not run or not checked
 ----------------------
 
-* The second part of the detailed route, fill, the final report and GDS, the whole ``signoff run``
+* The detailed route of ``top-grt-22``, fill, the final report and GDS, the whole ``signoff run``
   of the top and the project's own checks on this layout. The README's figures of the routed top
   and the pending list stay those of run ``top-route-8``.
 * The SRAMs' clocks remain the likeliest cause of most hold work at the top. In the two paths
   probed, the launching register of the write data clocks 137 ps and 109 ps before the SRAM at FF,
   since the tree stage balances each SRAM to the mean of all registers, not to the registers that
   feed it. Not changed here.
-* Whether the second part of the detailed route converges as a whole route does on this design.
+* The hold miss of -6.0 ps that the last slew pass leaves, which no hold step after it mends.

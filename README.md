@@ -77,16 +77,16 @@ of run `top-cts-17` ends at -6.8 ps setup and -0.8 ps hold on placement parasiti
 register over. Its route stage (runs `top-grt-21` and `top-grt-22`) ends with no overflow in the
 whole route and in every route after it, and with setup +0.5 ps and hold -6.0 ps on one SRAM
 write-data pin on the global route's parasitics. Its hold passes now stop after 500 iterations, and
-each endpoint that the resizer leaves gets a delay cell of its own. The detailed route runs in two
-parts with a database between them. The first part (run `top-route-11`, the router's first pass)
-ended with 58,178 violations, and the second has not been run. No routed layout has these changes
+each endpoint that the resizer leaves gets a delay cell of its own. A detailed route split into two
+parts, to span two working sessions, was tried and withdrawn (run `top-route-11`): its first pass
+ended with 58,178 violations, and the second part stopped on a pin without access point (DRT-1231).
+The detailed route of that stage has not been run. No routed layout has these changes
 yet, so every figure of the routed top here is still that of run `top-route-8`, whose RTL predates
 them.
 
 A whole `make signoff` of the top from a clean checkout
 (placement, tree, a route stage of about 3 h and a detailed route of 4.5 to 6 h, then about 95 min
-of sign-off) takes more than eight hours on this machine, and has not been run. The two parts of the
-detailed route let it span two working sessions.
+of sign-off) takes more than eight hours on this machine, and has not been run.
 
 Flat timing across both levels (the project's own check) on `top-route-8` misses setup at SS in func
 by 151.1 ps into `u_tile_south_0` from the late slot registers, passes SS in shift, and misses hold
@@ -125,7 +125,7 @@ The figures below come from commits 4ff8c3a (coverage and top synthesis of the f
 RTL's bench, coverage, mutants and placement), and, for the routed top of run `top-route-8`, 89eba49
 (its flow) and 9d8a1f2 (its whole sign-off, run `top-signoff-10`, and its own checks), b8ece38 (the
 repaired RTL's bench, coverage and mutants, run `ci-27`), 5bc555c (the route stage of run
-`top-grt-22`), 085902f (the first part of the detailed route, run `top-route-11`), and from the runs
+`top-grt-22`), 085902f (the detailed route in two parts, run `top-route-11`), and from the runs
 named in `runs/`. The
 top's hand-off views are still those of the previous routed top (run
 `top-views-7`, layout of run `top-route-7`, scripts of e716e43), on which the views check passes
