@@ -268,7 +268,7 @@ judges every level (`signoff help`). Only its verdict SIGNOFF PASS means signed 
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing check (14 to 19 minutes on this machine from a clean clone with an empty HOME, runs `ci-22`, `ci-24`, `ci-25` and `ci-27`): model self-tests, the staging proof, `signoff` lock, design, bench, coverage and mutants at both levels, the tile flow through global placement, `signoff --early` at both levels (run by `.ci/run`) |
+| `make test` | the landing check (14 to 19 minutes on this machine from a clean clone with an empty HOME, runs `ci-22`, `ci-24`, `ci-25`, `ci-27`, `ci-28` and `ci-29`): model self-tests, the staging proof, `signoff` lock, design, bench, coverage and mutants at both levels, the tile flow through global placement, `signoff --early` at both levels (run by `.ci/run`) |
 | `make proof` | the key buffer's staging proof in SBY |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make unit-benches` | the unit benches of the tile, key buffer, decomposer and register port |
