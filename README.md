@@ -126,8 +126,7 @@ RTL's bench, coverage, mutants and placement), and, for the routed top of run `t
 (its flow) and 9d8a1f2 (its whole sign-off, run `top-signoff-10`, and its own checks), b8ece38 (the
 repaired RTL's bench, coverage and mutants, run `ci-27`), 5bc555c (the route stage of run
 `top-grt-22`), 085902f (the detailed route in two parts, run `top-route-11`), and from the runs
-named in `runs/`. The
-top's hand-off views are still those of the previous routed top (run
+named in `runs/`. The top's hand-off views are still those of the previous routed top (run
 `top-views-7`, layout of run `top-route-7`, scripts of e716e43), on which the views check passes
 (216 clock-to-output and 508 setup arcs at SS); no views have been written from `top-route-8`.
 
