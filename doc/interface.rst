@@ -374,7 +374,8 @@ core answers a synchronized request one ``clk`` cycle after it arrives. ``clk`` 
 three times as fast as ``reg_clk``. ``reg_clk`` may stop between and during accesses, though it must
 run while ``reg_rst_n`` is asserted. The port takes a request at the first rising edge of
 ``reg_clk`` that sees ``csr_req`` high once the acknowledge of the previous access has cleared, and
-at the earliest at the third edge after the edge that saw ``csr_req`` low. The wait applies after a
+at the earliest at the third edge after the edge that saw ``csr_req`` low, if the port had taken
+that request. A request withdrawn before it was taken adds no wait. The wait applies after a
 withdrawn request too, because an acknowledge that the core raised just before the request ended
 (for an access that was withdrawn, or repeated after a core reset) can still be on its way through
 the core and the two synchronizer stages. For an access that the core serves at once (a
