@@ -118,5 +118,6 @@ top-cts-17,trona_bru,tree stage on top-place-8 (8 threads; 16 min; 0 of 1221 por
 top-grt-21,trona_bru,route stage of top-cts-17 with the overflow gate (12 threads; first route 23.5 min; stopped at the end of the session in the hold pass before the whole route),+0.2 after the setup pass (global route parasitics),n/a,-7.5 in the hold pass (u_bank_10 wd_in[59]),0 after the first route's extra iterations (30.0% of all layers),n/a,not counted,not counted,2026-12-29-register-port-route-gate.rst
 top-grt-22,trona_bru,route stage of top-cts-17 resumed from the setup pass of top-grt-21 with bounded hold passes and delay cells for the endpoints that the resizer leaves (12 threads; 44 min; whole route and every route after it without -allow_congestion),+0.5 (global route parasitics),0.0,-6.0 on 1 endpoint (u_bank_7 wd_in[100]; global route parasitics),0 after the whole route's 10 extra iterations (29.63% of all layers),n/a,not counted,not counted,2026-12-30-route-stage-hold.rst
 top-route-11,trona_bru,detailed route of top-grt-22 in two parts: the first (the router's first pass; 12 threads; 2 h 16 min; peak 36.7 GB) ended with 58178 violations; the second stopped 26 min in with DRT-1231 (a pin without access point); the split was withdrawn,n/a,n/a,n/a,0 (global route),58178 after the first pass (router); second part failed,not counted,not counted,2026-12-30-route-stage-hold.rst
+top-route-12,trona_bru,"detailed route of top-grt-22 in one step (flow's own step; 12 threads): pin access 13 min, first pass 58178 violations in 1 h 59 min, second pass 10544 in 2 h 52 min (peak 39.2 GB); stopped 5 min into the third pass at the end of the session, no routed database",n/a,n/a,n/a,0 (global route),10544 after the second pass (router),not counted,not counted,2026-12-30-top-route-12.rst
 ci-28,project,make test from a clean clone with an empty HOME at commit 085902f (pass; 18 min 27 s),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
 ci-29,project,make test from a clean clone with an empty HOME at commit 8099d5c (pass; 19 min 1 s),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)

@@ -80,8 +80,11 @@ write-data pin on the global route's parasitics. Its hold passes now stop after 
 each endpoint that the resizer leaves gets a delay cell of its own. A detailed route split into two
 parts, to span two working sessions, was tried and withdrawn (run `top-route-11`): its first pass
 ended with 58,178 violations, and the second part stopped on a pin without access point (DRT-1231).
-The detailed route of that stage has not been run. No routed layout has these changes
-yet, so every figure of the routed top here is still that of run `top-route-8`, whose RTL predates
+Its detailed route in one step (run `top-route-12`, `runs/2026-12-30-top-route-12.rst`) was
+stopped in its third pass at the end of a working session, since at about 6 h it does not fit one
+together with GDS and sign-off. Clock nets take part in 31% of its first pass's violations, most on
+M4 and M5, where the upper clock nets carry double width and spacing. No routed layout has these
+changes yet, so every figure of the routed top here is still that of run `top-route-8`, whose RTL predates
 them.
 
 A whole `make signoff` of the top from a clean checkout
@@ -125,7 +128,8 @@ The figures below come from commits 4ff8c3a (coverage and top synthesis of the f
 RTL's bench, coverage, mutants and placement), and, for the routed top of run `top-route-8`, 89eba49
 (its flow) and 9d8a1f2 (its whole sign-off, run `top-signoff-10`, and its own checks), b8ece38 (the
 repaired RTL's bench, coverage and mutants, run `ci-27`), 5bc555c (the route stage of run
-`top-grt-22`), 085902f (the detailed route in two parts, run `top-route-11`), and from the runs
+`top-grt-22`), 085902f (the detailed route in two parts, run `top-route-11`), a5981f3 (the stopped
+detailed route of run `top-route-12`, the flow's own step), and from the runs
 named in `runs/`. The top's hand-off views are still those of the previous routed top (run
 `top-views-7`, layout of run `top-route-7`, scripts of e716e43), on which the views check passes
 (216 clock-to-output and 508 setup arcs at SS); no views have been written from `top-route-8`.
