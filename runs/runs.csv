@@ -121,3 +121,4 @@ top-route-11,trona_bru,detailed route of top-grt-22 in two parts: the first (the
 top-route-12,trona_bru,"detailed route of top-grt-22 in one step (flow's own step; 12 threads): pin access 13 min, first pass 58178 violations in 1 h 59 min, second pass 10544 in 2 h 52 min (peak 39.2 GB); stopped 5 min into the third pass at the end of the session, no routed database",n/a,n/a,n/a,0 (global route),10544 after the second pass (router),not counted,not counted,2026-12-30-top-route-12.rst
 ci-28,project,make test from a clean clone with an empty HOME at commit 085902f (pass; 18 min 27 s),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
 ci-29,project,make test from a clean clone with an empty HOME at commit 8099d5c (pass; 19 min 1 s),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
+ci-30,project,make test from a clean clone with an empty HOME at commit 1004792 (pass; 15 min 1 s),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
