@@ -52,19 +52,20 @@ net and by 50 um square:
 
 * 16,382 (31%) involve a clock net. On M4 that is 6,952 of 13,980, and on M5 6,083 of 10,026. The
   upper clock nets carry double width and spacing on M4 to M7, and the leaves do not.
-* 37,509 (72%) lie in the logic west of the SRAM field, x 50 to 250 um and y 100 to 350 um, with up
-  to 3,814 in one square. The decomposer, the feeder and the key buffer are the main signal sources.
-* Spacing, end-of-line keep-out, short and cut-spacing violations make up most of the rest. M2 has
-  14,741.
+* 37,509 (72%) lie within x 50 to 250 um and y 100 to 350 um, with up to 3,814 in one square.
+  Over the whole die, the decomposer, the feeder and the key buffer are the main named sources.
+* By type, metal spacing and end-of-line keep-out (10,000 listed each, the cap), recheck (9,954),
+  rect-only (7,205) and short (6,388) lead. M2 has 14,741.
 
-The rule therefore costs the detailed route most of its extra time. Against ``top-route-8`` it
-nearly doubles the first pass's violations and the second pass's time.
+The rule is the likeliest cause of the extra time. Against ``top-route-8``, which had no rule, the
+first pass has 1.8 times the violations and the second pass takes 1.7 times as long.
 
 What follows
 ------------
 
-At this pace the detailed route takes about 6 h at 12 threads, which together with fill, GDS
-(about 20 min) and sign-off (about 95 min) does not fit one working session. A split at a pass
+At this pace the detailed route takes more than 6 h at 12 threads (after 5 h 8 min, 10,544
+violations were left), which together with fill, GDS (about 20 min) and sign-off (about 95 min)
+does not fit one working session. A split at a pass
 boundary failed in run ``top-route-11`` with DRT-1231 on the second part. That part ran the pin
 access step again on the partly routed database, while the router can also reuse the access points
 stored in the database (``detailed_route -no_pin_access``). Whether that removes DRT-1231 has not
