@@ -81,15 +81,15 @@ each endpoint that the resizer leaves gets a delay cell of its own. A detailed r
 parts, to span two working sessions, was tried and withdrawn (run `top-route-11`): its first pass
 ended with 58,178 violations, and the second part stopped on a pin without access point (DRT-1231).
 The stage's detailed route in one step (run `top-route-12`, `runs/2026-12-30-top-route-12.rst`)
-was stopped in its third pass at the end of a working session, since at more than 6 h it does not fit
-one together with GDS and sign-off. Clock nets take part in 31% of its first pass's violations, most
+was stopped in its third pass at the end of a working session, since at more than 6 h it does not
+fit one together with GDS and sign-off. Clock nets take part in 31% of its first pass's violations, most
 on M4 and M5, where the upper clock nets carry double width and spacing. No routed layout has these
 changes yet, so every figure of the routed top here is still that of run `top-route-8`, whose RTL
 predates them.
 
-A whole `make signoff` of the top from a clean checkout
-(placement, tree, a route stage of about 3 h and a detailed route of 4.5 h to more than 6 h, then about 95 min
-of sign-off) takes more than eight hours on this machine, and has not been run.
+A whole `make signoff` of the top from a clean checkout (placement, tree, a route stage of about
+3 h and a detailed route of 4.5 h to more than 6 h, then about 95 min of sign-off) takes more than
+eight hours on this machine, and has not been run.
 
 Flat timing across both levels (the project's own check) on `top-route-8` misses setup at SS in func
 by 151.1 ps into `u_tile_south_0` from the late slot registers, passes SS in shift, and misses hold
