@@ -38,9 +38,11 @@ On a database with wires the router's first three passes only route nets that ha
 workers of 7 by 7 gcells (3.99 um) from the die's corner. The D pin of
 ``u_decomposer/port_lane[53]$_DFF_P_`` (an ``SDFHx1_ASAP7_75t_L`` at x 127.278 um) has an M2
 shape from x 127.562 to 127.714 um, across the worker boundary at x 127.68 um, with its access
-point at x 127.593 um. The stored access points were present (148,279 instance pins have a
-preferred access point after a reload, counted on the tile's database), so the missing point is the
-worker's: the wire reaches the pin inside a worker that holds none of its access points.
+point at x 127.593 um. Stored access points survive a write and a reload (148,279 instance pins
+kept a preferred access point, counted on the tile's database; the top's was not counted), and the
+same stop came with pin access redone (run ``top-route-11``) and without it. The likeliest reading,
+not proven in the router's code: the wire reaches the pin inside a worker that holds none of its
+access points.
 
 The script's parts after the first therefore remove the wires of every net with a pin on a
 boundary of that worker grid (20,229 nets on ``5_2_route_part1.odb``), and the router routes them

@@ -88,9 +88,9 @@ in parts with a database between them (`flow/scripts/top_detail_route.tcl`, run 
 `runs/2026-12-31-top-route-13.rst`): the parts after the first reuse the stored access points and
 remove the wires of the nets with a pin on a boundary of the router's first-pass worker grid, which
 had stopped the second part with DRT-1231. Its second part's first pass ran through (49,295
-violations after 2 h 5 min), and it was stopped in the next pass at the end of the session. No routed layout has these
-changes yet, so every figure of the routed top here is still that of run `top-route-8`, whose RTL
-predates them.
+violations after 2 h 5 min), and it was stopped in the next pass at the end of the session. No
+routed layout has these changes yet, so every figure of the routed top here is still that of run
+`top-route-8`, whose RTL predates them.
 
 A whole `make signoff` of the top from a clean checkout (placement, tree, a route stage of about
 3 h and a detailed route of 4.5 h to more than 6 h, then about 95 min of sign-off) takes more than
@@ -134,8 +134,8 @@ RTL's bench, coverage, mutants and placement), and, for the routed top of run `t
 (its flow) and 9d8a1f2 (its whole sign-off, run `top-signoff-10`, and its own checks), b8ece38 (the
 repaired RTL's bench, coverage and mutants, run `ci-27`), 5bc555c (the route stage of run
 `top-grt-22`), 085902f (the detailed route in two parts, run `top-route-11`), a5981f3 (the stopped
-detailed route of run `top-route-12`, the flow's own step), the commit that adds
-`runs/2026-12-31-top-route-13.rst` (the stopped route in parts of run `top-route-13`), and from the runs
+detailed route of run `top-route-12`, the flow's own step), 74b5ca9 (the stopped route in parts of
+run `top-route-13`), and from the runs
 named in `runs/`. The top's hand-off views are still those of the previous routed top (run
 `top-views-7`, layout of run `top-route-7`, scripts of e716e43), on which the views check passes
 (216 clock-to-output and 508 setup arcs at SS); no views have been written from `top-route-8`.
