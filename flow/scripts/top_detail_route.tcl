@@ -1,28 +1,56 @@
-# DETAILED ROUTE IN PARTS
-# The top's detailed route with the clock rule takes more than 6 h at 12 threads, more than one working session
-# holds beside fill, GDS and sign-off. It therefore runs in parts, each of which ends at a pass boundary and writes
-# its database, so that a session can end between two parts.
-#   first  routes the global route (5_1_grt.odb) for TOP_DETAIL_ROUTE_END_ITERATION + 1 passes (the bound counts
-#          from 0) and writes TOP_DETAIL_ROUTE_TO.
+# DETAILED ROUTE
+# The top's detailed route takes 3 to more than 6 h at 12 threads. It runs in one part by default; it can also run in
+# parts, each of which ends at a pass boundary and writes its database, so that a session can end between two parts.
+#   whole  routes the global route (5_1_grt.odb) until the route is clean, repairs antennas as the flow's own step
+#          does and writes 5_2_route.odb.
+#   first  routes the global route for TOP_DETAIL_ROUTE_END_ITERATION + 1 passes (the bound counts from 0) and writes
+#          TOP_DETAIL_ROUTE_TO.
 #   next   goes on from TOP_DETAIL_ROUTE_FROM for TOP_DETAIL_ROUTE_END_ITERATION + 1 passes and writes
 #          TOP_DETAIL_ROUTE_TO.
-#   last   goes on from TOP_DETAIL_ROUTE_FROM until the route is clean, repairs antennas as the flow's own step does
-#          and writes 5_2_route.odb.
+#   last   goes on from TOP_DETAIL_ROUTE_FROM until the route is clean, repairs antennas as whole does and writes
+#          5_2_route.odb.
 # The parts after the first reuse the access points that the first part's pin access stored in the database
 # (-no_pin_access).
+#
+# CLOCK RULE FOR THE DETAILED ROUTE
+# The route stage (top_route_prep.tcl) gives the clock nets that drive no register the rule clock_upper, double
+# width and spacing on M4 to M7, so that the global route leaves those nets room. In the detailed route the double
+# width on M4 and M5 made most of the extra violations: after the first pass of run top-route-13, 4,540 RECTONLY and
+# 2,849 spacing violations on M4 and 2,531 and 3,466 on M5 named a clock net, against 56 and 235 on M6 and 39 and
+# 3 on M7 (the router's report, which lists at most 10,000 a type). The whole and first parts therefore move those
+# nets to clock_upper_route: double spacing on M4 to M7, double width only on M6 and M7. The global route's guides,
+# made for the wider rule, still hold the narrower wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 set part $::env(TOP_DETAIL_ROUTE_PART)
-if {$part eq "last"} {
+if {$part eq "last" || $part eq "whole"} {
   set report $::env(REPORTS_DIR)/5_route_drc.rpt
 } else {
   set report $::env(REPORTS_DIR)/[file rootname $::env(TOP_DETAIL_ROUTE_TO)]_drc.rpt
 }
 set arguments [list -output_drc $report -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 5]
-if {$part eq "first"} {
+if {$part eq "first" || $part eq "whole"} {
   load_design 5_1_grt.odb 5_1_grt.sdc
   if {![grt::have_routes]} {
     error "top_detail_route: 5_1_grt.odb holds no global route"
   }
+  set block [ord::get_db_block]
+  set wide_rule [$block findNonDefaultRule clock_upper]
+  if {$wide_rule eq "NULL"} {
+    error "top_detail_route: 5_1_grt.odb holds no rule clock_upper"
+  }
+  create_ndr -name clock_upper_route -spacing {M4:M7 *2} -width {M6:M7 *2}
+  set route_rule [$block findNonDefaultRule clock_upper_route]
+  set moved_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq $wide_rule} {
+      $net setNonDefaultRule $route_rule
+      incr moved_nets
+    }
+  }
+  if {$moved_nets == 0} {
+    error "top_detail_route: no net carries the rule clock_upper"
+  }
+  puts "top_detail_route: $moved_nets clock nets moved from clock_upper to clock_upper_route"
 } elseif {$part eq "next" || $part eq "last"} {
   load_design $::env(TOP_DETAIL_ROUTE_FROM) 5_1_grt.sdc
   lappend arguments -no_pin_access
@@ -76,7 +104,7 @@ if {$part eq "first"} {
 }
 set_propagated_clock [all_clocks]
 
-if {$part ne "last"} {
+if {$part eq "first" || $part eq "next"} {
   detailed_route {*}$arguments -droute_end_iter $::env(TOP_DETAIL_ROUTE_END_ITERATION)
   orfs_write_db $::env(RESULTS_DIR)/$::env(TOP_DETAIL_ROUTE_TO)
 } else {
