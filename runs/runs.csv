@@ -123,3 +123,5 @@ ci-28,project,make test from a clean clone with an empty HOME at commit 085902f 
 ci-29,project,make test from a clean clone with an empty HOME at commit 8099d5c (pass; 19 min 1 s),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
 ci-30,project,make test from a clean clone with an empty HOME at commit 1004792 (pass; 15 min 1 s),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
 top-route-13,trona_bru,"detailed route of top-grt-22 in parts (12 threads): first part 58178 violations after one pass (1 h 45 min, peak 37.3 GB); second part without pin access stopped on DRT-1231, then with the wires of 20229 nets that have a pin on a worker boundary removed: 49295 after its first pass (2 h 5 min, peak 38.1 GB); stopped in its second pass at the end of the session, no routed database",n/a,n/a,n/a,0 (global route),49295 after the second part's first pass (router),not counted,not counted,2026-12-31-top-route-13.rst
+top-route-14,trona_bru,"detailed route of top-grt-22 in one part with clock_upper_route (double spacing on M4 to M7, double width on M6 and M7; 12 threads): first pass 40240 violations in 1 h 46 min, second 4605 in 2 h 27 min (peak 38.6 GB), third at 80% with 2788 after 58 min; stopped at the end of the session, no routed database",n/a,n/a,n/a,0 (global route),4605 after the second pass (router),not counted,not counted,2026-12-31-top-route-14.rst
+ci-32,project,make test from a clean clone with an empty HOME at commit ddd3890 (pass; 21 min 2 s),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)

@@ -82,15 +82,22 @@ parts, to span two working sessions, was tried and withdrawn (run `top-route-11`
 ended with 58,178 violations, and the second part stopped on a pin without access point (DRT-1231).
 The stage's detailed route in one step (run `top-route-12`, `runs/2026-12-30-top-route-12.rst`)
 was stopped in its third pass at the end of a working session, since at more than 6 h it does not
-fit one together with GDS and sign-off. Clock nets take part in 31% of its first pass's violations, most
-on M4 and M5, where the upper clock nets carry double width and spacing. The detailed route now runs
-in parts with a database between them (`flow/scripts/top_detail_route.tcl`, run `top-route-13`,
+fit one together with GDS and sign-off. Clock nets take part in 31% of its first pass's
+violations, most on M4 and M5, where the upper clock nets carry double width and spacing. The
+detailed route was then run in parts with a database between them (run `top-route-13`,
 `runs/2026-12-31-top-route-13.rst`): the parts after the first reuse the stored access points and
 remove the wires of the nets with a pin on a boundary of the router's first-pass worker grid, which
-had stopped the second part with DRT-1231. Its second part's first pass ran through (49,295
-violations after 2 h 5 min), and it was stopped in the next pass at the end of the session. No
-routed layout has these changes yet, so every figure of the routed top here is still that of run
-`top-route-8`, whose RTL predates them.
+had stopped the second part with DRT-1231, but each later part routes those 20,229 nets again and
+was not faster. The detailed route (`flow/scripts/top_detail_route.tcl`) now runs in one part by
+default and moves the upper clock nets to a lighter rule for it, double spacing on M4 to M7 and
+double width on M6 and M7 only (commit ddd3890), since the double width on M4 and M5 made most of
+the clock nets' violations (RECTONLY and spacing). By the global route's estimate the narrower wires
+cost 12 ps of setup (-11.7 ps) and 2 ps of hold (-8.2 ps), misses for the ECO round. With it (run
+`top-route-14`, `runs/2026-12-31-top-route-14.rst`) the first pass left 40,240 violations (58,178
+with the full rule) in 1 h 46 min and the second 4,605 in 2 h 27 min, about as many as run
+`top-route-8` without a rule (4,294). The third pass was at 2,788 when the run was stopped at the
+end of a working session, 5 h 34 min after its start. No routed layout has these changes yet, so
+every figure of the routed top here is still that of run `top-route-8`, whose RTL predates them.
 
 A whole `make signoff` of the top from a clean checkout (placement, tree, a route stage of about
 3 h and a detailed route of 4.5 h to more than 6 h, then about 95 min of sign-off) takes more than
@@ -135,7 +142,7 @@ RTL's bench, coverage, mutants and placement), and, for the routed top of run `t
 repaired RTL's bench, coverage and mutants, run `ci-27`), 5bc555c (the route stage of run
 `top-grt-22`), 085902f (the detailed route in two parts, run `top-route-11`), a5981f3 (the stopped
 detailed route of run `top-route-12`, the flow's own step), 74b5ca9 (the stopped route in parts of
-run `top-route-13`), and from the runs
+run `top-route-13`), ddd3890 (the detailed route of run `top-route-14`), and from the runs
 named in `runs/`. The top's hand-off views are still those of the previous routed top (run
 `top-views-7`, layout of run `top-route-7`, scripts of e716e43), on which the views check passes
 (216 clock-to-output and 508 setup arcs at SS); no views have been written from `top-route-8`.
