@@ -16,8 +16,8 @@
 # The route stage (top_route_prep.tcl) gives the clock nets that drive no register the rule clock_upper, double
 # width and spacing on M4 to M7, so that the global route leaves those nets room. In the detailed route the double
 # width on M4 and M5 made most of the extra violations: after the first pass of run top-route-13, 4,540 RECTONLY and
-# 2,849 spacing violations on M4 and 2,531 and 3,466 on M5 named a clock net, against 56 and 235 on M6 and 39 and
-# 3 on M7 (the router's report, which lists at most 10,000 a type). The whole and first parts therefore move those
+# 2,849 spacing violations on M4 and 2,531 and 3,466 on M5 named a clock net, against 53 and 196 on M6 and 3 and
+# 39 on M7 (the router's report, which lists at most 10,000 a type). The whole and first parts therefore move those
 # nets to clock_upper_route: double spacing on M4 to M7, double width only on M6 and M7. The global route's guides,
 # made for the wider rule, still hold the narrower wires.
 source $::env(SCRIPTS_DIR)/load.tcl
