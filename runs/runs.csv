@@ -125,3 +125,9 @@ ci-30,project,make test from a clean clone with an empty HOME at commit 1004792 
 top-route-13,trona_bru,"detailed route of top-grt-22 in parts (12 threads): first part 58178 violations after one pass (1 h 45 min, peak 37.3 GB); second part without pin access stopped on DRT-1231, then with the wires of 20229 nets that have a pin on a worker boundary removed: 49295 after its first pass (2 h 5 min, peak 38.1 GB); stopped in its second pass at the end of the session, no routed database",n/a,n/a,n/a,0 (global route),49295 after the second part's first pass (router),not counted,not counted,2026-12-31-top-route-13.rst
 top-route-14,trona_bru,"detailed route of top-grt-22 in one part with clock_upper_route (double spacing on M4 to M7, double width on M6 and M7; 12 threads): first pass 40240 violations in 1 h 46 min, second 4605 in 2 h 27 min (peak 38.6 GB), third at 80% with 2788 after 58 min; stopped at the end of the session, no routed database",n/a,n/a,n/a,0 (global route),4605 after the second pass (router),not counted,not counted,2026-12-31-top-route-14.rst
 ci-32,project,make test from a clean clone with an empty HOME at commit ddd3890 (pass; 21 min 2 s),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
+tile-feed-4,bru_tile,tile rebuilt to its hand-off views from an empty build folder on a new machine on unchanged RTL and scripts (make tile-views; 12 threads; 1 h 14 min; sign-off not run again),n/a,n/a,n/a,n/a,n/a,not counted,not counted,2026-12-31-route-passes.rst
+tile-route-steps-1,bru_tile,detailed route of the tile's global route one pass at a time as the top's whole part now runs it (3 threads beside the tile's flow; clean after 7 passes; 2 h 23 min of processor time against 2 h 40 min for the router's own sequence),n/a,n/a,n/a,0 (global route),0 after 7 passes (router),not counted,not counted,2026-12-31-route-passes.rst
+top-synth-6,trona_bru,synthesis of the top on the same RTL (3 threads; 2 min 18 s),n/a,n/a,n/a,n/a,n/a,not counted,not counted,2026-12-31-route-passes.rst
+top-place-9,trona_bru,floorplan and global placement of top-synth-6 on the tile of tile-feed-4 (12 threads; 26 min; utilization 69.4%; the same check figures as top-place-8),-55.7 (flow's place check; ideal clocks),-625.6,-73.6 (ideal clocks; before hold repair),n/a,n/a,not counted,not counted,2026-12-31-route-passes.rst
+top-cts-18,trona_bru,tree stage on top-place-9 (12 threads; 17 min; 0 of 1221 port registers over after the third balance pass; 3 registers moved off branch nets and 2 buffered),n/a,n/a,-0.8 (placement parasitics; u_key_buffer/staging[4].word[47]),n/a,n/a,not counted,not counted,2026-12-31-route-passes.rst
+top-grt-23,trona_bru,route stage of top-cts-18 with the committed flow (12 threads; first route 20 min 44 s; setup pass ended at +0.2 ps; the hold pass on 915 endpoints passed its bound of 500 iterations without ending and sat at -7.5 ps on u_bank_10 wd_in[59] from about its 220th iteration; stopped past its 740th iteration at the end of the session; no 5_1_grt.odb),+0.2 after the setup pass (global route parasitics),n/a,-7.5 in the hold pass (u_bank_10 wd_in[59]),0 after the first route (30.04% of all layers),n/a,not counted,not counted,2026-12-31-route-passes.rst

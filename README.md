@@ -96,8 +96,17 @@ cost 12 ps of setup (-11.7 ps) and 2 ps of hold (-8.2 ps), misses for the ECO ro
 `top-route-14`, `runs/2026-12-31-top-route-14.rst`) the first pass left 40,240 violations (58,178
 with the full rule) in 1 h 46 min and the second 4,605 in 2 h 27 min, about as many as run
 `top-route-8` without a rule (4,294). The third pass was at 2,788 when the run was stopped at the
-end of a working session, 5 h 34 min after its start. No routed layout has these changes yet, so
-every figure of the routed top here is still that of run `top-route-8`, whose RTL predates them.
+end of a working session, 5 h 34 min after its start. The whole part now runs the router one pass
+at a time (commit 0823a00): the router's first pass, then its own table from the fourth pass on,
+without the second and third passes that rip up every net. On the tile's global route this was clean
+after 7 passes in 2 h 23 min of processor time, against 2 h 40 min for the router's own sequence
+(run `tile-route-steps-1`, `runs/2026-12-31-route-passes.rst`). The top was built again from an
+empty build folder up to its route stage (runs `tile-feed-4` to `top-grt-23`, same placement figures
+as before), but the route stage's hold pass ran past its bound of 500 iterations without ending,
+retrying one endpoint at -7.5 ps, and was stopped at the end of a working session (run `top-grt-23`). So
+`make` from an empty build folder does not at present get through the route stage, and the new
+sequence has not run on the top. No routed layout has these changes yet, so every figure of the routed
+top here is still that of run `top-route-8`, whose RTL predates them.
 
 A whole `make signoff` of the top from a clean checkout (placement, tree, a route stage of about
 3 h and a detailed route of 4.5 h to more than 6 h, then about 95 min of sign-off) takes more than
@@ -142,7 +151,8 @@ RTL's bench, coverage, mutants and placement), and, for the routed top of run `t
 repaired RTL's bench, coverage and mutants, run `ci-27`), 5bc555c (the route stage of run
 `top-grt-22`), 085902f (the detailed route in two parts, run `top-route-11`), a5981f3 (the stopped
 detailed route of run `top-route-12`, the flow's own step), 74b5ca9 (the stopped route in parts of
-run `top-route-13`), ddd3890 (the detailed route of run `top-route-14`), and from the runs
+run `top-route-13`), ddd3890 (the detailed route of run `top-route-14`), 0823a00 (the route passes of run
+`tile-route-steps-1`), and from the runs
 named in `runs/`. The top's hand-off views are still those of the previous routed top (run
 `top-views-7`, layout of run `top-route-7`, scripts of e716e43), on which the views check passes
 (216 clock-to-output and 508 setup arcs at SS); no views have been written from `top-route-8`.
