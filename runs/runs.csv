@@ -131,3 +131,4 @@ top-synth-6,trona_bru,synthesis of the top on the same RTL (3 threads; 2 min 18 
 top-place-9,trona_bru,floorplan and global placement of top-synth-6 on the tile of tile-feed-4 (12 threads; 26 min; utilization 69.4%; the same check figures as top-place-8),-55.7 (flow's place check; ideal clocks),-625.6,-73.6 (ideal clocks; before hold repair),n/a,n/a,not counted,not counted,2026-12-31-route-passes.rst
 top-cts-18,trona_bru,tree stage on top-place-9 (12 threads; 17 min; 0 of 1221 port registers over after the third balance pass; 3 registers moved off branch nets and 2 buffered),n/a,n/a,-0.8 (placement parasitics; u_key_buffer/staging[4].word[47]),n/a,n/a,not counted,not counted,2026-12-31-route-passes.rst
 top-grt-23,trona_bru,route stage of top-cts-18 with the committed flow (12 threads; first route 20 min 44 s; setup pass ended at +0.2 ps; the hold pass on 915 endpoints passed its bound of 500 iterations without ending and sat at -7.5 ps on u_bank_10 wd_in[59] from about its 220th iteration; stopped past its 740th iteration at the end of the session; no 5_1_grt.odb),+0.2 after the setup pass (global route parasitics),n/a,-7.5 in the hold pass (u_bank_10 wd_in[59]),0 after the first route (30.04% of all layers),n/a,not counted,not counted,2026-12-31-route-passes.rst
+ci-33,project,make test from a clean clone with an empty HOME at commit 974a06b (pass; 18 min 2 s),n/a,n/a,n/a,n/a,n/a,n/a,n/a,README (Commands)
