@@ -108,59 +108,57 @@ set_propagated_clock [all_clocks]
 if {$part eq "first" || $part eq "next"} {
   detailed_route {*}$arguments -droute_end_iter $::env(TOP_DETAIL_ROUTE_END_ITERATION)
   orfs_write_db $::env(RESULTS_DIR)/$::env(TOP_DETAIL_ROUTE_TO)
-} elseif {$part eq "whole"} {
-
-  # PASSES
-  # The router's own sequence follows its first pass with two more that rip up and route every net again. In run
-  # top-route-14 at 12 threads those took 2 h 27 min and more than 1 h 10 min after a first pass of 1 h 46 min. The
-  # whole part therefore runs the router one pass at a time: the first pass as the router's own, then the router's
-  # own table from its fourth pass on, whose repair passes rip up only the nets of a violation in each region. On
-  # the tile's global route (run tile-route-steps-1) this was clean after 7 passes and 143 min of processor time,
-  # against 160 min for the router's own sequence. Each row gives the region size in gcells, its offset, the maze
-  # iterations, the DRC, marker and fixed-shape costs, the marker decay, the rip-up mode (0 nets of a violation,
-  # 1 every net, 2 nets near a violation) and whether the route follows its guides.
-  set shape_cost 8
-  set marker_cost 32
-  set passes [list \
-    [list 7 0 3 $shape_cost 0 $shape_cost 0.950 1 1]]
-  foreach {size offset maze_end drc_scale marker_scale fixed_scale decay mode} {
-    7  0  8  1  1   2 0.950 0    7 -1  8  1  1   2 0.950 0    7 -2  8  1  1   2 0.950 0    7 -3  8  1  1   2 0.950 0
-    7 -4  8  1  1   2 0.950 0    7 -5  8  1  1   2 0.950 0    7 -6  8  1  1   2 0.950 0    7  0  8  2  1   3 0.950 0
-    7 -1  8  2  1   3 0.950 0    7 -2  8  2  1   3 0.950 0    7 -3  8  2  1   3 0.950 0    7 -4  8  2  1   3 0.950 0
-    7 -5  8  2  1   4 0.950 0    7 -6  8  2  1   4 0.950 0    7 -3  8  1  1   4 0.950 1    7  0  8  4  1   4 0.950 0
-    7 -1  8  4  1   4 0.950 0    7 -2  8  4  1  10 0.950 0    7 -3  8  4  1  10 0.950 0    7 -4  8  4  1  10 0.950 0
-    7 -5  8  1  1  10 0.950 2    7 -6  8  4  1  10 0.950 0    5 -2  8  1  1  10 0.950 1    7  0  8  8  2  10 0.950 0
-    7 -1  8  8  2  10 0.950 0    7 -2  8  8  2  10 0.950 0    7 -3  8  8  2  10 0.950 0    7 -4  8  1  1  50 0.950 2
-    7 -5  8  8  2  50 0.950 0    7 -6  8  8  2  50 0.950 0    3 -1  8  1  1  50 0.950 1    7  0  8 16  4  50 0.950 0
-    7 -1  8 16  4  50 0.950 0    7 -2  8 16  4  50 0.950 0    7 -3  8  1  1  50 0.950 2    7 -4  8 16  4  50 0.950 0
-    7 -5  8 16  4  50 0.950 0    7 -6  8 16  4 100 0.990 0    3 -2  8  1  1 100 0.990 1    7  0 16 16  4 100 0.990 0
-    7 -1 16 16  4 100 0.990 0    7 -2 16  1  1 100 0.990 2    7 -3 16 16  4 100 0.990 0    7 -4 16 16  4 100 0.990 0
-    7 -5 16 16  4 100 0.990 0    7 -6 16 16  4 100 0.990 0    3  0  8  1  1 100 0.990 1    7  0 32 32  8 100 0.999 0
-    7 -1 32  1  1 100 0.999 2    7 -2 32 32  8 100 0.999 0    7 -3 32 32  8 100 0.999 0    7 -4 32 32  8 100 0.999 0
-    7 -5 32 32  8 100 0.999 0    7 -6 32 32  8 100 0.999 0    3 -1  8  1  1 100 0.999 1    7  0 64  1  1 100 0.999 2
-    7 -1 64 64 16 100 0.999 0    7 -2 64 64 16 100 0.999 0    7 -3 64 64 16 100 0.999 0    7 -4 64 64 16 100 0.999 0
-    7 -5 64 64 16 100 0.999 0    7 -6 64 64 16 100 0.999 0
-  } {
-    lappend passes [list $size $offset $maze_end [expr {$drc_scale * $shape_cost}] \
-      [expr {$marker_scale * $marker_cost}] [expr {$fixed_scale * $shape_cost}] $decay $mode 0]
-  }
-
-  detailed_route {*}$arguments -single_step_dr
-  set pass_count 0
-  foreach pass $passes {
-    drt::step_dr {*}$pass
-    incr pass_count
-    if {[drt::detailed_route_num_drvs] == 0} {
-      break
-    }
-  }
-  drt::step_end
-  puts "top_detail_route: [drt::detailed_route_num_drvs] violations after $pass_count passes"
-}
-
-if {$part eq "whole" || $part eq "last"} {
+} else {
   if {$part eq "last"} {
     detailed_route {*}$arguments -droute_end_iter 64
+  } else {
+
+    # PASSES
+    # The router's own sequence follows its first pass with two more that rip up and route every net again. In run
+    # top-route-14 at 12 threads those took 2 h 27 min and more than 1 h 10 min after a first pass of 1 h 46 min. The
+    # whole part therefore runs the router one pass at a time: the first pass as the router's own, then the router's
+    # own table from its fourth pass on, whose repair passes rip up only the nets of a violation in each region. On
+    # the tile's global route (run tile-route-steps-1) this was clean after 7 passes and 143 min of processor time,
+    # against 160 min for the router's own sequence. Each row gives the region size in gcells, its offset, the maze
+    # iterations, the DRC, marker and fixed-shape costs, the marker decay, the rip-up mode (0 nets of a violation,
+    # 1 every net, 2 nets near a violation) and whether the route follows its guides.
+    set shape_cost 8
+    set marker_cost 32
+    set passes [list \
+      [list 7 0 3 $shape_cost 0 $shape_cost 0.950 1 1]]
+    foreach {size offset maze_end drc_scale marker_scale fixed_scale decay mode} {
+      7  0  8  1  1   2 0.950 0    7 -1  8  1  1   2 0.950 0    7 -2  8  1  1   2 0.950 0    7 -3  8  1  1   2 0.950 0
+      7 -4  8  1  1   2 0.950 0    7 -5  8  1  1   2 0.950 0    7 -6  8  1  1   2 0.950 0    7  0  8  2  1   3 0.950 0
+      7 -1  8  2  1   3 0.950 0    7 -2  8  2  1   3 0.950 0    7 -3  8  2  1   3 0.950 0    7 -4  8  2  1   3 0.950 0
+      7 -5  8  2  1   4 0.950 0    7 -6  8  2  1   4 0.950 0    7 -3  8  1  1   4 0.950 1    7  0  8  4  1   4 0.950 0
+      7 -1  8  4  1   4 0.950 0    7 -2  8  4  1  10 0.950 0    7 -3  8  4  1  10 0.950 0    7 -4  8  4  1  10 0.950 0
+      7 -5  8  1  1  10 0.950 2    7 -6  8  4  1  10 0.950 0    5 -2  8  1  1  10 0.950 1    7  0  8  8  2  10 0.950 0
+      7 -1  8  8  2  10 0.950 0    7 -2  8  8  2  10 0.950 0    7 -3  8  8  2  10 0.950 0    7 -4  8  1  1  50 0.950 2
+      7 -5  8  8  2  50 0.950 0    7 -6  8  8  2  50 0.950 0    3 -1  8  1  1  50 0.950 1    7  0  8 16  4  50 0.950 0
+      7 -1  8 16  4  50 0.950 0    7 -2  8 16  4  50 0.950 0    7 -3  8  1  1  50 0.950 2    7 -4  8 16  4  50 0.950 0
+      7 -5  8 16  4  50 0.950 0    7 -6  8 16  4 100 0.990 0    3 -2  8  1  1 100 0.990 1    7  0 16 16  4 100 0.990 0
+      7 -1 16 16  4 100 0.990 0    7 -2 16  1  1 100 0.990 2    7 -3 16 16  4 100 0.990 0    7 -4 16 16  4 100 0.990 0
+      7 -5 16 16  4 100 0.990 0    7 -6 16 16  4 100 0.990 0    3  0  8  1  1 100 0.990 1    7  0 32 32  8 100 0.999 0
+      7 -1 32  1  1 100 0.999 2    7 -2 32 32  8 100 0.999 0    7 -3 32 32  8 100 0.999 0    7 -4 32 32  8 100 0.999 0
+      7 -5 32 32  8 100 0.999 0    7 -6 32 32  8 100 0.999 0    3 -1  8  1  1 100 0.999 1    7  0 64  1  1 100 0.999 2
+      7 -1 64 64 16 100 0.999 0    7 -2 64 64 16 100 0.999 0    7 -3 64 64 16 100 0.999 0    7 -4 64 64 16 100 0.999 0
+      7 -5 64 64 16 100 0.999 0    7 -6 64 64 16 100 0.999 0
+    } {
+      lappend passes [list $size $offset $maze_end [expr {$drc_scale * $shape_cost}] \
+        [expr {$marker_scale * $marker_cost}] [expr {$fixed_scale * $shape_cost}] $decay $mode 0]
+    }
+
+    detailed_route {*}$arguments -single_step_dr
+    set pass_count 0
+    foreach pass $passes {
+      drt::step_dr {*}$pass
+      incr pass_count
+      if {[drt::detailed_route_num_drvs] == 0} {
+        break
+      }
+    }
+    drt::step_end
+    puts "top_detail_route: [drt::detailed_route_num_drvs] violations after $pass_count passes"
   }
 
   # ANTENNAS, as the flow's own step repairs them
